@@ -74,3 +74,65 @@ proc remove_scan_input_chains {limit} {
     puts "scan inputs: [llength $removed] chained buffers removed"
     return $inputs
 }
+
+# Clock pins, at any tree level, whose driver also drives registers or macros: the cluster drivers of the tree.
+proc cluster_drivers {clock_port} {
+    set drivers {}
+    set pending [list [[[ord::get_db_block] findBTerm $clock_port] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^(BUF|ICG)} [$master getName]]} {
+                set output [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]
+                lappend pending [[[$iterm getInst] findITerm $output] getNet]
+            } else {
+                lappend sinks [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            }
+        }
+        if {[llength $sinks] && [$net getFirstOutput] ne "NULL"} { lappend drivers [list [$net getFirstOutput] $sinks] }
+    }
+    return $drivers
+}
+
+# Delay buffers go in front of the cluster drivers that the routed tree reaches early, up to its latest register.
+# Macros, clocked early on purpose, are left out of the latest arrival.
+proc pad_clusters {clock_port pad_master pad_delay tolerance} {
+    global block
+    set clusters {}
+    foreach driver [cluster_drivers $clock_port] {
+        lassign $driver output sinks
+        set latest 0.0
+        foreach sink $sinks {
+            if {[[[[ord::get_db_block] findInst [lindex $sink 0]] getMaster] isBlock]} continue
+            set arrival [get_property [get_pins [join $sink /]] arrival_max_rise]
+            if {[string is double -strict $arrival]} { set latest [expr {max($latest, $arrival)}] }
+        }
+        if {$latest > 0} { lappend clusters [list [$output getInst] $latest] }
+    }
+    set target [tcl::mathfunc::max {*}[lmap cluster $clusters {lindex $cluster 1}]]
+    set pads 0
+    foreach cluster $clusters {
+        lassign $cluster inst latest
+        set count [expr {int(floor(($target - $latest - $tolerance) / $pad_delay))}]
+        set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        lassign [$inst getLocation] x y
+        for {set i 0} {$i < $count} {incr i} {
+            set parent [$input getNet]
+            set pad [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $pad_master] clock_route_pad_$pads]
+            set net [odb::dbNet_create [ord::get_db_block] clock_route_pad_$pads]
+            $net setSigType CLOCK
+            [$pad findITerm A] connect $parent
+            [$pad findITerm Y] connect $net
+            $input disconnect
+            $input connect $net
+            $pad setLocation $x $y
+            $pad setPlacementStatus PLACED
+            incr pads
+        }
+    }
+    puts [format "clock: latest register %.1f ps on routed parasitics, %d delay buffers" $target $pads]
+}

@@ -159,8 +159,8 @@ foreach inst $units {
 # clusters
 # Every register of a unit is reached through exactly one cluster driver: a copy of its bank gate, or a leaf
 # buffer for the unit's own registers. Each macro clock pin gets a buffer of its own at the pin, fed from the
-# unit net above the branch levels. The macros are then clocked ahead of their registers, which covers the
-# macros' input hold and gives the read path the difference.
+# nearest buffer of the first branch level. The macros are then clocked a branch level ahead of their
+# registers, which covers the macros' input hold and gives the read path the difference.
 # pclk has no gates, so its port net is treated as one more unit.
 set unit_nets {}
 foreach unit $units {
@@ -170,6 +170,7 @@ foreach unit $units {
 lappend unit_nets [[$block findBTerm pclk] getNet]
 set report [open $build_dir/cts.rpt w]
 set balanced {}
+set wide_nets [list $trunk]
 foreach unit_net $unit_nets {
     set unit_name [$unit_net getName]
     set drivers {}
@@ -209,12 +210,22 @@ foreach unit_net $unit_nets {
         }
     }
     foreach cluster $clusters { [lindex $cluster 0] disconnect }
-    foreach input [branch $clusters $tree_levels clock_branch] {
+    set tops [branch $clusters $tree_levels clock_branch]
+    foreach input $tops {
         [lindex $input 0] connect $unit_net
+        lappend wide_nets [[[[lindex $input 0] getInst] findITerm Y] getNet]
     }
+    lappend wide_nets $unit_net
     foreach buffer $macros {
+        lassign [pin_point [$buffer findITerm A]] x y
+        set nearest {}
+        set distance 1e9
+        foreach input $tops {
+            set d [expr {abs([lindex $input 1] - $x) + abs([lindex $input 2] - $y)}]
+            if {$d < $distance} { set distance $d; set nearest [lindex $input 0] }
+        }
         [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $unit_net
+        [$buffer findITerm A] connect [[[$nearest getInst] findITerm Y] getNet]
     }
     $unit_net setSigType CLOCK
     if {$unit_name ne "pclk"} { lappend balanced [list [$unit_net getFirstOutput] $drivers] }
@@ -223,6 +234,12 @@ foreach unit_net $unit_nets {
 puts $report "tree cells $cell_count"
 close $report
 step_done tree
+
+# wide upper levels
+# The trunk, the unit nets and the first branch level run up to 100 um. At twice the width and spacing their
+# resistance halves.
+create_ndr -name clock_wide -width $wide_clock_layers -spacing $wide_clock_layers
+foreach net $wide_nets { assign_ndr -ndr clock_wide -net [$net getName] }
 
 # legalize the tree
 detailed_placement

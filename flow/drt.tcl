@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/settings/route.tcl
 load_stage grt
+set_thread_count $drt_threads
 
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 detailed_route -output_drc $build_dir/drt.drc.rpt -output_maze $build_dir/drt.maze.log \

@@ -27,7 +27,15 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 global_route -start_incremental
 set rejoined [remove_scan_input_chains $scan_input_chain_limit]
-repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100
+
+# The ECO is for the last misses. With more setup endpoints than the limit the misses are left for the earlier
+# stages, since a repair of that size in a session with both corners takes hours, and only hold is repaired.
+set setup_misses [llength [sta::find_timing_paths -path_delay max -group_path_count $eco_setup_endpoint_limit -slack_max 0]]
+if {$setup_misses < $eco_setup_endpoint_limit} {
+    repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100
+} else {
+    puts "eco: $setup_misses or more setup endpoints miss, setup is not repaired here"
+}
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
 detailed_placement
 
@@ -48,6 +56,7 @@ dict for {name net} $changed {
 }
 puts "eco: [dict size $changed] nets rerouted"
 global_route -end_incremental -congestion_report_file $build_dir/eco.congestion.rpt
+set_thread_count $drt_threads
 detailed_route -output_drc $build_dir/eco.drc.rpt \
     -droute_end_iter $drt_end_iteration -verbose 1
 save_stage eco

@@ -111,6 +111,7 @@ $(FLOW_DIR)/final.sum: $(FLOW_DIR)/eco.odb flow/final.tcl flow/stream.py flow/se
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.sum
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 	$(call run,stream,$(PYTHON_EXE) flow/stream.py $(KIT_DIR) $(FLOW_DIR)/final.def $@)
+	$(call run,extract-final,env HIX_STAGE=final $(OPENROAD) flow/extract.tcl)
 
 # sign-off from a clean checkout
 # The whole run takes a long time, so its output goes to a log and only the verdict is shown. Both the run and

@@ -126,34 +126,30 @@ dict for {chain members} $chains { incr stitched [llength $members] }
 if {$stitched != $scan_flops} { error "stitch: $stitched of $scan_flops scan flops in the chains" }
 step_done stitch
 
-# scan-enable tree
-# The enable is constant in both modes, so its tree is built for slew alone: buffers from placement repair are
-# taken out and the pins are split in halves by median until a leaf holds few enough of them, each buffer
-# above the leaves driving up to four branches.
-set enable_net [[$block findBTerm $scan_enable_port] getNet]
-set sinks {}
-set pending [list $enable_net]
-set old_buffers {}
-while {[llength $pending]} {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-            lappend old_buffers $inst
-            lappend pending [[$inst findITerm Y] getNet]
-        } else {
-            lappend sinks [list $iterm {*}[centre $inst]]
+# fanout trees
+# Placement repair buffers a net of thousands of loads as a chain of buffers, each driving the next and a share
+# of the loads. The scan enable and the synchronized resets get a tree instead: the repair buffers are taken out and the pins are split in halves by
+# median until a leaf holds few enough of them, each buffer above the leaves driving up to four branches.
+proc buffered_loads {root} {
+    set sinks {}
+    set buffers {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend pending [[$inst findITerm Y] getNet]
+            } else {
+                lappend sinks [list $iterm {*}[centre $inst]]
+            }
         }
     }
+    return [list $sinks $buffers]
 }
-foreach inst $old_buffers {
-    set net [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    if {$net ne $enable_net} { odb::dbNet_destroy $net }
-}
-foreach sink $sinks { [lindex $sink 0] disconnect }
 
 proc split_sinks {sinks} {
     set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
@@ -164,23 +160,23 @@ proc split_sinks {sinks} {
     return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
 }
 
-set enable_buffers 0
-proc enable_branch {sinks} {
-    global block enable_leaf_sinks enable_leaf_buffer enable_branch_buffer enable_trunk_buffer enable_trunk_sinks
-    global enable_buffers
-    if {[llength $sinks] <= $enable_leaf_sinks} {
+set tree_buffers 0
+proc fanout_branch {sinks prefix} {
+    global block fanout_leaf_sinks fanout_leaf_buffer fanout_branch_buffer fanout_trunk_buffer fanout_trunk_sinks
+    global tree_buffers
+    if {[llength $sinks] <= $fanout_leaf_sinks} {
         set loads $sinks
-        set master $enable_leaf_buffer
+        set master $fanout_leaf_buffer
     } else {
         set loads {}
         foreach half [split_sinks $sinks] {
-            if {[llength $half] <= $enable_leaf_sinks} {
-                lappend loads [enable_branch $half]
+            if {[llength $half] <= $fanout_leaf_sinks} {
+                lappend loads [fanout_branch $half $prefix]
                 continue
             }
-            foreach quarter [split_sinks $half] { lappend loads [enable_branch $quarter] }
+            foreach quarter [split_sinks $half] { lappend loads [fanout_branch $quarter $prefix] }
         }
-        set master [expr {[llength $sinks] > $enable_trunk_sinks ? $enable_trunk_buffer : $enable_branch_buffer}]
+        set master [expr {[llength $sinks] > $fanout_trunk_sinks ? $fanout_trunk_buffer : $fanout_branch_buffer}]
     }
     set x 0.0
     set y 0.0
@@ -190,8 +186,8 @@ proc enable_branch {sinks} {
     }
     set x [expr {$x / [llength $loads]}]
     set y [expr {$y / [llength $loads]}]
-    set name scan_enable_$enable_buffers
-    incr enable_buffers
+    set name ${prefix}_$tree_buffers
+    incr tree_buffers
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm Y] connect $net
@@ -200,11 +196,53 @@ proc enable_branch {sinks} {
     $buffer setPlacementStatus PLACED
     return [list [$buffer findITerm A] $x $y]
 }
-set root [enable_branch $sinks]
-[lindex $root 0] connect $enable_net
-puts $report "scan_enable sinks [llength $sinks] buffers $enable_buffers removed [llength $old_buffers]"
+
+proc fanout_tree {root prefix} {
+    global tree_buffers
+    lassign [buffered_loads $root] sinks buffers
+    foreach inst $buffers {
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne $root} { odb::dbNet_destroy $net }
+    }
+    foreach sink $sinks { [lindex $sink 0] disconnect }
+    set first $tree_buffers
+    [lindex [fanout_branch $sinks $prefix] 0] connect $root
+    return "[$root getName] sinks [llength $sinks] buffers [expr {$tree_buffers - $first}] removed [llength $buffers]"
+}
+
+# Besides the scan enable, the roots are the nets within a few gates of the reset synchronizers' outputs. Data
+# nets of many loads keep the buffering that timing repair sized for them.
+set roots [list [[$block findBTerm $scan_enable_port] getNet]]
+set frontier {}
+foreach inst [$block getInsts] {
+    if {[string match $reset_sync_masters [[$inst getMaster] getName]]} { lappend frontier [[$inst findITerm QN] getNet] }
+}
+for {set depth 0} {$depth < $fanout_reset_depth} {incr depth} {
+    set next {}
+    foreach net $frontier {
+        if {$net eq "NULL" || $net in $roots} continue
+        lassign [buffered_loads $net] sinks buffers
+        if {[llength $sinks] > $fanout_tree_min} {
+            lappend roots $net
+            continue
+        }
+        foreach sink $sinks {
+            set inst [[lindex $sink 0] getInst]
+            if {[[$inst getMaster] isSequential]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+            }
+        }
+    }
+    set frontier $next
+}
+foreach root $roots {
+    set line [fanout_tree $root fanout]
+    puts $report "tree $line"
+    puts "stitch: tree $line"
+}
 close $report
-puts "stitch: [llength $sinks] scan-enable pins behind $enable_buffers buffers, [llength $old_buffers] repair buffers removed"
 
 # legalize and repair the new nets
 detailed_placement

@@ -11,51 +11,51 @@ module hix_axi_slice #(
     output logic [WIDTH-1:0] out_data
 );
 
-    logic             main_valid;
-    logic [WIDTH-1:0] main_data;
-    logic             skid_valid;
-    logic [WIDTH-1:0] skid_data;
-    logic             main_free;
-    logic             main_load;
-    logic             skid_load;
+    // A two-entry queue. in_ready comes from the count register, and out_ready, which comes from the pin, only
+    // moves the read pointer and the count: the data registers load on the write side alone, so the pin does not
+    // fan out to them (run place-3 to cts of the write-data slice: out_ready reached 257 load enables and missed
+    // setup by 33 ps). The port behaviour is that of a main register with a skid register behind it.
+    logic [1:0]       count;
+    logic             write_pointer;
+    logic             read_pointer;
+    logic [WIDTH-1:0] entry0;
+    logic [WIDTH-1:0] entry1;
+    logic             push;
+    logic             pop;
 
-    // the skid register keeps in_ready a flop output while out_ready comes from the pin
-    assign main_free = !main_valid || out_ready;
-    assign main_load = main_free && (skid_valid || in_valid);
-    assign skid_load = !main_free && !skid_valid && in_valid;
+    assign push = in_valid && in_ready;
+    assign pop = out_valid && out_ready;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            main_valid <= 1'b0;
-            skid_valid <= 1'b0;
+            count <= 2'd0;
+            write_pointer <= 1'b0;
+            read_pointer <= 1'b0;
         end else begin
-            if (main_free) begin
-                main_valid <= skid_valid || in_valid;
-                skid_valid <= 1'b0;
-            end else if (skid_load) begin
-                skid_valid <= 1'b1;
-            end
+            count <= count + {1'b0, push} - {1'b0, pop};
+            if (push) write_pointer <= !write_pointer;
+            if (pop) read_pointer <= !read_pointer;
         end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            main_data <= '0;
-        end else if (main_load) begin
-            main_data <= skid_valid ? skid_data : in_data;
+            entry0 <= '0;
+        end else if (push && !write_pointer) begin
+            entry0 <= in_data;
         end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            skid_data <= '0;
-        end else if (skid_load) begin
-            skid_data <= in_data;
+            entry1 <= '0;
+        end else if (push && write_pointer) begin
+            entry1 <= in_data;
         end
     end
 
-    assign in_ready = !skid_valid;
-    assign out_valid = main_valid;
-    assign out_data = main_data;
+    assign in_ready = count != 2'd2;
+    assign out_valid = count != 2'd0;
+    assign out_data = read_pointer ? entry1 : entry0;
 
 endmodule

@@ -88,13 +88,43 @@ reached the stage that measures them. The record named in the last column gives 
      - 9,600
      - 66,586
      - :doc:`place-5`
-   * - grt-1
-     - global routing of the cts-5 database
+   * - stitch-1
+     - scan chains and scan-enable tree on place-4
+     - not timed
+     - not timed
+     - not measured
+     - not routed
+     - not routed
+     - not kept
+     - not kept
+     - :doc:`stitch-1`
+   * - cts-1
+     - stock tree builder on place-4
+     - -2,073.5
+     - not kept
+     - -1,750.5
+     - not routed
+     - not routed
+     - not kept
+     - not kept
+     - :doc:`cts-1`
+   * - cts-5
+     - scripted tree, setup and hold repair at both corners
      - -53.7
      - -1,270
      - +9.7 (FF)
+     - not routed
+     - not routed
+     - 10,949
+     - 76,934
+     - :doc:`cts-1`
+   * - grt-1
+     - global routing of the cts-5 database, setup repair
+     - -174.6
+     - -45,434
+     - -67.1 (SS)
      - 0
      - not routed
      - not kept
-     - 76,934
+     - not kept
      - :doc:`grt-1`

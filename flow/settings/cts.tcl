@@ -13,6 +13,7 @@ set branch_buffer BUFx16f_ASAP7_75t_SL
 set macro_buffer BUFx12_ASAP7_75t_SL
 set cluster_flops 32
 set tree_levels 2
+set wide_clock_layers {M4:M7 *2}
 
 # balance
 set pad_buffer BUFx2_ASAP7_75t_SL

@@ -7,7 +7,14 @@ set route_adjustments {M2 0.40 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set congestion_iterations 100
 
 # detailed route
-set drt_end_iteration 64
+# The router stops before its stubborn-tiles pass, which took the memory from 11 GB to over 47 GB within ten
+# minutes and was killed, with 69 markers left after the pass before it.
+set drt_end_iteration 12
+# Detailed routing runs on eight threads (11 to 14 GB); the other stages keep four.
+set drt_threads 8
+
+# eco
+set eco_setup_endpoint_limit 200
 
 # fill
 set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

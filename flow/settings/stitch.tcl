@@ -6,9 +6,11 @@ set chain_strip 2.16
 set scan_in_port scan_in
 set scan_out_port scan_out
 
-# scan-enable tree
-set enable_leaf_sinks 40
-set enable_leaf_buffer BUFx4_ASAP7_75t_R
-set enable_branch_buffer BUFx8_ASAP7_75t_R
-set enable_trunk_buffer BUFx12_ASAP7_75t_R
-set enable_trunk_sinks 3000
+# fanout trees
+set fanout_tree_min 500
+set fanout_reset_depth 4
+set fanout_leaf_sinks 40
+set fanout_leaf_buffer BUFx4_ASAP7_75t_R
+set fanout_branch_buffer BUFx8_ASAP7_75t_R
+set fanout_trunk_buffer BUFx12_ASAP7_75t_R
+set fanout_trunk_sinks 3000
