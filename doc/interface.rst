@@ -75,7 +75,7 @@ Requests and responses
 
 The handshakes follow the usual valid and ready rules. Once ``rsp_valid`` is high, it stays high and ``rsp_data`` stays stable until the response is taken. ``req_ready`` may fall without a request being offered. Each accepted request gets exactly one response, tagged with the request's ``id``. The engine does not interpret ``id`` and does not require ids to be unique.
 
-``req_ready`` is low while ``CTRL.ENABLE`` is 0, while the tag walk after ``rst_n`` runs, and when the engine cannot take another operation (response queue or tracker reserve). ``ENABLE`` is 0 after ``rst_n``, so software restores the geometry, bases and cursor before the first request is accepted. Clearing ``ENABLE`` during traffic stops acceptance from the next cycle on. Requests already accepted complete and are answered.
+``req_ready`` is low while ``CTRL.ENABLE`` is 0, while the tag walk after ``rst_n`` runs, and when the engine cannot take another operation (response queue or tracker reserve). ``ENABLE`` is 0 after ``rst_n``, so software restores the geometry, bases and cursor before the first request is accepted. A write of ``ENABLE`` takes effect on ``req_ready`` by the time the APB write completes (``apb_pready``), unless another condition above holds ``req_ready`` low. Clearing ``ENABLE`` during traffic stops acceptance from the next cycle on. Requests already accepted complete and are answered.
 
 .. list-table:: Operations
    :header-rows: 1

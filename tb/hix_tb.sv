@@ -1593,6 +1593,28 @@ module hix_tb;
         reg_expect(address, 32'd0);
       reg_expect(12'h003, ID_VALUE);
 
+      // A CTRL write takes effect in the core before its acknowledge crosses back to pclk, so req_ready
+      // must already follow ENABLE when the write completes. Nothing else is offered here to start the pipeline.
+      step("ENABLE set and cleared with no request offered");
+      for (int k = 0; k < 2; k++) begin
+        bit wanted;
+        wanted = (k == 0);
+        if (pending.size() != 0 || req_valid)
+          fail("a request is offered at an ENABLE write");
+        reg_write(REG_CTRL, wanted ? CTRL_ENABLE : 32'd0);
+        for (int c = 0; c < 8; c++) begin
+          @(negedge clk);
+          if (req_ready != wanted)
+            fail($sformatf("req_ready %0d in cycle %0d after a write of ENABLE %0d completed", req_ready, c, wanted));
+        end
+
+        // an unknown opcode runs the pipeline and changes nothing, so ENABLE is cleared with req_ready high
+        if (wanted) begin
+          single(3'd5, key_in(29'd9), random_pointer());
+          cycles(20);
+        end
+      end
+
       step("read-only and unmapped registers");
       reg_write_refused(REG_ID, 32'h0);
       reg_write_refused(REG_STATUS, 32'hffff_ffff);
