@@ -13,3 +13,6 @@ global_connect
 save_stage final
 write_def $build_dir/final.def
 write_verilog -remove_cells [lmap master $fill_masters {string cat $master}] $build_dir/final.v
+
+# picture
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_dir/final.png

@@ -10,7 +10,7 @@ export HIX_KIT := $(KIT_DIR)
 export HIX_RTL := $(RTL)
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: kit synth scan floorplan pdn place stitch cts grt drt eco final route signoff check-floorplan FORCE
+.PHONY: kit synth scan floorplan pdn place stitch cts balance grt drt eco final route signoff check-floorplan FORCE
 
 kit: $(KIT_DIR)/kit.done
 synth: $(FLOW_DIR)/synth.v
@@ -20,6 +20,7 @@ pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place.odb
 stitch: $(FLOW_DIR)/stitch.odb
 cts: $(FLOW_DIR)/cts.odb
+balance: $(FLOW_DIR)/balance.odb
 grt: $(FLOW_DIR)/grt.odb
 drt: $(FLOW_DIR)/drt.odb
 eco: $(FLOW_DIR)/eco.odb
@@ -91,7 +92,11 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sum
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 	$(call run,hold,$(OPENROAD) flow/hold.tcl)
 
-$(FLOW_DIR)/grt.sum: $(FLOW_DIR)/cts.odb flow/grt.tcl $(LATE) flow/settings/route.tcl $(wildcard constraints/*.sdc)
+$(FLOW_DIR)/balance.sum: $(FLOW_DIR)/cts.odb flow/balance.tcl $(LATE) flow/settings/route.tcl $(wildcard constraints/*.sdc)
+$(FLOW_DIR)/balance.odb: $(FLOW_DIR)/balance.sum
+	$(call run,balance,$(OPENROAD) flow/balance.tcl)
+
+$(FLOW_DIR)/grt.sum: $(FLOW_DIR)/balance.odb flow/grt.tcl $(LATE) flow/settings/route.tcl $(wildcard constraints/*.sdc)
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.sum
 	$(call run,grt,$(OPENROAD) flow/grt.tcl)
 

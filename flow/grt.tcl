@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/corners.tcl
 source flow/settings/route.tcl
-load_stage cts
+load_stage balance
 read_timing
 foreach pattern $dont_use { set_dont_use [get_lib_cells $pattern] }
 
@@ -12,15 +12,6 @@ pin_access
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $build_dir/grt.congestion.rpt \
     -verbose
 step_done global_route
-
-# clock balance on routed parasitics
-# Branch nets come out longer than their estimate, so the tree is balanced again on the routed lengths.
-estimate_parasitics -global_routing
-# The delay buffers' nets are unknown to the global router, and legalizing them inside an incremental route
-# crashed it (signal 11 in addDirtyNet, run grt-3), so they are legalized first and the design is routed again.
-pad_clusters clk $pad_buffer $pad_delay_ps $balance_tolerance_ps
-detailed_placement
-global_route -congestion_iterations $congestion_iterations -congestion_report_file $build_dir/grt.congestion_clock.rpt
 
 # repair on routed parasitics
 # Setup is repaired at the slow corner alone. Hold, repaired at both corners after the tree, is judged again on

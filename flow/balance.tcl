@@ -1,0 +1,20 @@
+source flow/setup.tcl
+source flow/corners.tcl
+source flow/settings/route.tcl
+load_stage cts
+read_timing
+
+# trial route
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+foreach {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $build_dir/balance.congestion.rpt
+estimate_parasitics -global_routing
+
+# clock balance on routed lengths
+# Branch nets come out longer than their estimate, so delay buffers go in front of the cluster drivers that the
+# routed tree reaches early. This runs in a session of its own: buffers added by odb inside or ahead of an
+# incremental route crashed the router (signal 11 in addDirtyNet) or left the estimator inconsistent (EST-0104).
+pad_clusters clk $pad_buffer $pad_delay_ps $balance_tolerance_ps
+detailed_placement
+check_placement -verbose
+save_stage balance
