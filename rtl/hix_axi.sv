@@ -129,14 +129,23 @@ module hix_axi (
     always_ff @(posedge clk) begin
         if (!core_rst_n) begin
             read_id_q <= '0;
-            read_data_q <= '0;
             read_resp_q <= '0;
             read_last_q <= 1'b0;
         end else if (read_arrive) begin
             read_id_q <= m_axi_rid;
-            read_data_q <= m_axi_rdata;
             read_resp_q <= m_axi_rresp;
             read_last_q <= m_axi_rlast;
+        end
+    end
+
+    // The data register loads whenever it holds no beat, so that rvalid, which comes from the pin late in the
+    // cycle, drives no data enables (rvalid to 256 enables missed setup by 29 ps after the tree, run rel-1).
+    // Its content is read only under read_valid_q.
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+            read_data_q <= '0;
+        end else if (rready_q) begin
+            read_data_q <= m_axi_rdata;
         end
     end
 
@@ -323,6 +332,8 @@ module hix_axi (
     // clock gate control
     assign axi_idle = reads_open_q == 7'd0 && writes_open_q == 7'd0 && errors_waiting_q == 8'd0 && !error_event_q
                       && rready_q && bready_q;
-    assign axi_wake = fill_rd_valid || move_rd_valid || wb_valid || move_wr_valid || m_axi_rvalid || m_axi_bvalid;
+    // Responses need no wake-up of their own: a read or write is open from its address handshake to its last
+    // response, which keeps the unit out of idle. The pins' path to the gate enable missed setup (run rel-1).
+    assign axi_wake = fill_rd_valid || move_rd_valid || wb_valid || move_wr_valid;
 
 endmodule
