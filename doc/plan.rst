@@ -257,7 +257,30 @@ Starting utilization is the standard-cell area of the scan netlist over the core
      - 7
      - 12,624
 
-With the plan's estimate of 6,500 um2 of standard cells, the core area would be 12,624 + 6,500 / 0.52 = 25,124 um2, and a width of 180 um would give a height of 139.6 um. The scan netlist of run place-5 has 9,319 um2 of standard cells instead, so the core area is 12,624 + 9,319 / 0.52 = 30,545 um2. The data-macro row sets the width at 180 um (below), and the height follows as 171.72 um, an aspect ratio of 1.048, within the allowed 1.0 to 1.3. The floorplan stage computes the outline from the scan netlist and widens it if the ratio would fall below 1.0, which happens if the netlist grows by about 1%. The outline is fixed at RTL freeze.
+With the plan's estimate of 6,500 um2 of standard cells, the core area would be 12,624 + 6,500 / 0.52 = 25,124 um2, and a width of 180 um would give a height of 139.6 um. The scan netlist of the frozen RTL has 9,318 um2 of standard cells instead (run freeze), so the core area is 12,624 + 9,318 / 0.52 = 30,543 um2. The data-macro row sets the width at 180 um (below), and the core height follows as 170.64 um inside a 0.54 um margin, which gives the outline below. The floorplan stage computes the outline from the scan netlist and widens it if the ratio would fall below 1.0.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 6e63230, with this outline (run freeze):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die width
+     - 180.00 um
+   * - Die height
+     - 171.72 um
+   * - Die area
+     - 30,910 um2
+   * - Aspect ratio (width over height)
+     - 1.048
+   * - Starting utilization
+     - 52.0% of the core less the macros (9,318 um2 of scan-netlist cells)
+
+From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test.
 
 Macro row
 ~~~~~~~~~
