@@ -140,7 +140,7 @@ The implementation changed the plan in the points below. They have not yet had a
      - One strap pair a site dropped 7.0% and 11.5% in the first grid trial.
      - Run pdn-1, grid track-share check.
    * - The outline is 180 x 171.72 um, not about 180 x 140 um.
-     - The scan netlist has 9,319 um2 of standard cells (run place-5) against the estimate of 6,500 um2.
+     - The scan netlist of the frozen RTL has 9,318 um2 of standard cells (run freeze) against the estimate of 6,500 um2.
      - Utilization check, run synth-size.
    * - A mover probe that meets a tracker entry, a pending line or a busy transfer register is refused at S5 and issued again, and takes no tracker entry.
      - A probe then never waits in the tracker, so it is not counted by the admission rule.
@@ -154,3 +154,9 @@ The implementation changed the plan in the points below. They have not yet had a
    * - Tracker entries have a third state for a write-back that is still unanswered after its request is done, which flush write-backs also use.
      - Found by the message model.
      - Message model, bench run test=cache.
+   * - The AXI register slices are two-entry queues, whose data registers load on the write side only.
+     - A ready pin reached the 257 load enables of the write-data slice and missed setup by 33 ps after the clock tree.
+     - A random comparison with the previous slice (400,000 cycles, equal at the ports), bench run test=cache.
+   * - The AXI read-data register loads whenever it holds no beat, and responses no longer wake the AXI clock gate.
+     - m_axi_rvalid reached 256 load enables (-29.5 ps) and the clock-gate enable (-26.7 ps) in run rel-1. A response arrives only while a read or write is open, which keeps the unit awake.
+     - Bench runs test=workload, test=errors and test=resize, four-state check.
