@@ -3,12 +3,17 @@ CHECK_OPENROAD := openroad -no_init -exit
 STAGES := $(BUILD)/hix
 
 # Each check reads the latest stage that it can judge. Override on the command line for another database.
-LATEST_DATABASE ?= $(firstword $(wildcard $(addprefix $(STAGES)/,final.odb route.odb cts.odb place.odb)))
-TREE_DATABASE ?= $(firstword $(wildcard $(addprefix $(STAGES)/,final.odb route.odb cts.odb place.odb)))
-TREE_SPEF ?=
-GRID_DATABASE ?= $(firstword $(wildcard $(addprefix $(STAGES)/,final.odb route.odb cts.odb place.odb pdn.odb)))
+LATEST_DATABASE ?= $(firstword $(wildcard $(addprefix $(STAGES)/,final.odb eco.odb drt.odb grt.odb cts.odb place.odb)))
+TREE_DATABASE ?= $(LATEST_DATABASE)
+GRID_DATABASE ?= $(firstword $(wildcard $(addprefix $(STAGES)/,final.odb eco.odb drt.odb grt.odb cts.odb place.odb pdn.odb)))
 FOUR_STATE_NETLIST ?= $(firstword $(wildcard $(addprefix $(STAGES)/,final.v synth.v)))
 SCAN_NETLIST ?= $(firstword $(wildcard $(addprefix $(STAGES)/,final.v scan.v)))
+
+# Parasitics are those extracted beside the database. The final database always has them, so a missing
+# final.spef fails the checks that time it rather than letting them estimate.
+spef_of = $(if $(or $(filter %/final.odb,$(1)),$(wildcard $(1:.odb=.spef))),$(1:.odb=.spef))
+TREE_SPEF ?= $(call spef_of,$(TREE_DATABASE))
+POWER_SPEF ?= $(call spef_of,$(LATEST_DATABASE))
 FINAL_GDS ?= $(STAGES)/final.gds
 
 OWN_CHECKS := four_state four_state-netlist slvt_share utilization insertion_delay gated_share idle_power \
@@ -35,7 +40,7 @@ own-checks-bad:
 # A check passes only on a zero exit with a CHECK PASS line, so a crash or a missing verdict fails it.
 define verdict
 	@mkdir -p $(SCRIPTS_BUILD)
-	@set -o pipefail; $(2) 2>&1 | tee $(SCRIPTS_BUILD)/$(1).log | grep '^FIGURE\|^CHECK\|^$(firstword $(subst -, ,$(1))):\|^track share'; \
+	@set -o pipefail; $(2) 2>&1 | tee $(SCRIPTS_BUILD)/$(1).log | grep '^FIGURE\|^CHECK\|^$(firstword $(subst -, ,$(1))):'; \
 	status=$$?; grep -q '^CHECK .* PASS' $(SCRIPTS_BUILD)/$(1).log && [ $$status -eq 0 ] || \
 	{ grep -q '^CHECK' $(SCRIPTS_BUILD)/$(1).log || echo "CHECK $(1) FAIL no verdict (see $(SCRIPTS_BUILD)/$(1).log)"; exit 1; }
 endef
@@ -74,8 +79,16 @@ check-utilization-bad:
 check-insertion_delay:
 	$(call verdict,insertion_delay,DESIGN=$(TREE_DATABASE) SPEF=$(TREE_SPEF) $(CHECK_OPENROAD) scripts/insertion_delay.tcl)
 
+# The bad input follows the parasitics: a resistive copy of the SPEF, or resistive clock wires in the estimate.
+ifneq ($(TREE_SPEF),)
+check-insertion_delay-bad:
+	@mkdir -p $(SCRIPTS_BUILD)
+	@awk -f tests/cases/insertion_delay_resistive.awk $(TREE_SPEF) > $(SCRIPTS_BUILD)/insertion_delay_resistive.spef
+	$(call expect_failure,insertion_delay,insertion delay .* limit,env DESIGN=$(TREE_DATABASE) SPEF=$(SCRIPTS_BUILD)/insertion_delay_resistive.spef $(CHECK_OPENROAD) scripts/insertion_delay.tcl)
+else
 check-insertion_delay-bad:
 	$(call expect_failure,insertion_delay,insertion delay .* limit,env DESIGN=$(TREE_DATABASE) EXTRA=tests/cases/insertion_delay_resistive.tcl $(CHECK_OPENROAD) scripts/insertion_delay.tcl)
+endif
 
 # clock gating and idle power
 check-gated_share:
@@ -85,10 +98,10 @@ check-gated_share-bad:
 	$(call expect_failure,gated_share,behind a clock gate,env DESIGN=tests/cases/gated_few.v $(CHECK_OPENROAD) scripts/gated_share.tcl)
 
 check-idle_power:
-	$(call verdict,idle_power,BUILD=$(BUILD) scripts/idle_power.sh $(LATEST_DATABASE))
+	$(call verdict,idle_power,BUILD=$(BUILD) SPEF=$(POWER_SPEF) scripts/idle_power.sh $(LATEST_DATABASE))
 
 check-idle_power-bad:
-	$(call expect_failure,idle_power,of full load,env BUILD=$(BUILD) IDLE_WINDOW="$(IDLE_POWER_BAD_WINDOW)" scripts/idle_power.sh $(LATEST_DATABASE))
+	$(call expect_failure,idle_power,of full load,env BUILD=$(BUILD) SPEF=$(POWER_SPEF) IDLE_WINDOW="$(IDLE_POWER_BAD_WINDOW)" scripts/idle_power.sh $(LATEST_DATABASE))
 
 # layers above M7
 check-no_shape_above_m7:
@@ -97,22 +110,12 @@ check-no_shape_above_m7:
 check-no_shape_above_m7-bad:
 	$(call expect_failure,no_shape_above_m7,shapes above M7,$(PYTHON_EXE) scripts/no_shape_above_m7.py tests/cases/shapes_above_m7.txt $(SCRIPTS_BUILD)/no_shape_above_m7-bad.rpt)
 
-# grid track share, measured and limited by the flow's own script
-TRACK_SHARE_RUN = source flow/settings.tcl\n$(1)read_db $(GRID_DATABASE)\nsource flow/track_share.tcl\n
-
+# grid track share
 check-track_share:
-	@mkdir -p $(SCRIPTS_BUILD)/track_share
-	@printf '$(call TRACK_SHARE_RUN,)' | HIX_BUILD=$(SCRIPTS_BUILD)/track_share $(CHECK_OPENROAD) /dev/stdin > $(SCRIPTS_BUILD)/track_share.log 2>&1; \
-	status=$$?; grep '^track share\|rror' $(SCRIPTS_BUILD)/track_share.log; \
-	if [ $$status -eq 0 ]; then echo "CHECK track_share PASS"; else echo "CHECK track_share FAIL on $(GRID_DATABASE)"; exit 1; fi
+	$(call verdict,track_share,DESIGN=$(GRID_DATABASE) REPORT_DIR=$(SCRIPTS_BUILD)/track_share $(CHECK_OPENROAD) scripts/track_share.tcl)
 
 check-track_share-bad:
-	@mkdir -p $(SCRIPTS_BUILD)/track_share
-	@printf '$(call TRACK_SHARE_RUN,source tests/cases/track_share_tight.tcl\n)' | HIX_BUILD=$(SCRIPTS_BUILD)/track_share \
-	$(CHECK_OPENROAD) /dev/stdin > $(SCRIPTS_BUILD)/track_share-bad.log 2>&1; \
-	status=$$?; grep '^track share\|rror' $(SCRIPTS_BUILD)/track_share-bad.log; \
-	if [ $$status -ne 0 ] && grep -q 'grid takes over' $(SCRIPTS_BUILD)/track_share-bad.log; then \
-	echo "CHECK track_share-bad PASS"; else echo "CHECK track_share-bad FAIL the grid check passed a tenth of the tracks"; exit 1; fi
+	$(call expect_failure,track_share,grid takes over,env DESIGN=$(GRID_DATABASE) REPORT_DIR=$(SCRIPTS_BUILD)/track_share-bad EXTRA=tests/cases/track_share_tight.tcl $(CHECK_OPENROAD) scripts/track_share.tcl)
 
 # scan shift through every chain
 check-scan_shift:

@@ -64,8 +64,8 @@ proc argument {name} {
     return $::env($name)
 }
 
-# Sinks of a clock port, and the buffers and inverters of its tree. The network is walked from the port through
-# buffers, inverters and clock gates, and every flop and macro pin that it reaches is a sink.
+# Sinks of a clock port, the buffers and inverters of its tree, and its nets. The network is walked from the port
+# through buffers, inverters and clock gates, and every flop and macro pin that it reaches is a sink.
 proc clock_network {port_name} {
     set port [[ord::get_db_block] findBTerm $port_name]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} { fail "no $port_name port" }
@@ -93,5 +93,47 @@ proc clock_network {port_name} {
             }
         }
     }
-    return [list $sinks $tree_cells]
+    return [list $sinks $tree_cells [dict keys $seen]]
+}
+
+# Parasitics of a database for timing and power. A routed database is judged only on extracted parasitics, since
+# the placement estimate leaves its routes out. With a SPEF, every clock net must be annotated from it, so that a
+# SPEF of another database cannot pass for this one.
+proc read_parasitics {design clock_nets} {
+    set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+    if {$spef eq ""} {
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getWire] ne "NULL"} { fail "$design is routed, but no SPEF was given" }
+        }
+        estimate_parasitics -placement
+        return "estimated from placement"
+    }
+    if {![file exists $spef]} { fail "no SPEF $spef for $design" }
+    read_spef $spef
+
+    close [file tempfile listing]
+    report_parasitic_annotation -report_unannotated > $listing
+    set unannotated {}
+    set channel [open $listing]
+    while {[gets $channel line] >= 0} {
+        if {[string match " *" $line]} { dict set unannotated [string trim $line] 1 }
+    }
+    close $channel
+    file delete $listing
+    set missing {}
+    foreach net $clock_nets {
+        set driver [lindex [$net getBTerms] 0]
+        if {$driver ne "" && [$driver getIoType] eq "INPUT"} {
+            set driver_name [$driver getName]
+        } else {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+        }
+        if {[dict exists $unannotated $driver_name]} { lappend missing [$net getName] }
+    }
+    if {[llength $missing]} {
+        fail "[llength $missing] of [llength $clock_nets] clock nets have no parasitics in $spef, for example [lindex $missing 0]"
+    }
+    return "from $spef"
 }

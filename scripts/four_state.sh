@@ -28,7 +28,7 @@ echo "four_state: design $design"
 
 iverilog -g2012 -o "$build/$name.vvp" -s four_state_tb scripts/four_state_tb.sv "$design" "${models[@]}" \
     scripts/models/fakeram.v scripts/models/clock_gate.v > "$build/$name.compile.log" 2>&1 \
-    || { tail -5 "$build/$name.compile.log"; fail "iverilog could not compile $design"; }
+    || fail "iverilog could not compile $design: $(grep -m1 -i error "$build/$name.compile.log")"
 timeout 1200 vvp -n "$build/$name.vvp" > "$build/$name.log" 2>&1 || { tail -5 "$build/$name.log"; fail "simulation of $design stopped"; }
 grep '^four_state:\|^FIGURE' "$build/$name.log"
 

@@ -12,12 +12,14 @@ fail() {
 }
 
 [ -n "$design" ] && [ -s "$design" ] || fail "no database ${design:-given}"
+[ -z "${SPEF:-}" ] || [ -s "$SPEF" ] || fail "no SPEF $SPEF for $design"
 
 # netlist and simulator
 # The workload runs on the netlist of the database, so that every name in the activity matches it.
 netlist=$build/$name.v
 DESIGN=$design NETLIST=$netlist openroad -no_init -exit scripts/write_netlist.tcl > "$build/netlist.log" 2>&1
 [ -s "$netlist" ] || { tail -5 "$build/netlist.log"; fail "no netlist from $design"; }
+echo "idle_power: database $design, netlist $netlist, parasitics ${SPEF:-estimated from placement}"
 cells=${BUILD:-build}/scripts/models/cells.v
 [ -s "$cells" ] || scripts/cell_models.sh "$cells" > /dev/null || fail "no cell models"
 bench=$(ls tb/hix_model.sv tb/axi_memory.sv tb/apb_master.sv tb/hix_tb.sv)
@@ -49,18 +51,18 @@ idle_end=$(figure_of "$idle_to")
 [ -n "$load_start" ] && [ -n "$load_end" ] && [ -n "$idle_start" ] && [ -n "$idle_end" ] || fail "the workload printed no load and idle windows"
 echo "idle_power: load window $load_start to $load_end ns, idle window $idle_start to $idle_end ns"
 
-# activity and power of each window
+# activity of each window, and its power
 for window in load idle; do
     from=${window}_start
     to=${window}_end
     run +dump_file="$build/$window.vcd" +dump_from_ns=${!from} +dump_to_ns=${!to} > "$build/$window.log" 2>&1
     grep -q '^power_tb: dumped' "$build/$window.log" || fail "no activity dumped for the $window window"
-    DESIGN=$design VCD=$build/$window.vcd WINDOW=$window \
-        openroad -no_init -exit scripts/window_power.tcl > "$build/$window.power.log" 2>&1
-    grep '^idle_power:\|^CHECK\|^Annotated' "$build/$window.power.log"
-    grep -q '^CHECK idle_power FAIL' "$build/$window.power.log" && exit 1
-    grep -q '^POWER' "$build/$window.power.log" || fail "no power for the $window window (see $build/$window.power.log)"
 done
+DESIGN=$design WINDOWS="load $build/load.vcd idle $build/idle.vcd" \
+    openroad -no_init -exit scripts/window_power.tcl > "$build/power.log" 2>&1
+grep '^idle_power:\|^CHECK\|^Annotated' "$build/power.log"
+grep -q '^CHECK idle_power FAIL' "$build/power.log" && exit 1
+[ "$(grep -c '^POWER' "$build/power.log")" -eq 2 ] || fail "no power for the two windows (see $build/power.log)"
 
 awk -v limit="$limit_pct" '
     $1 == "POWER" { cells[$2] = $3; macros[$2] = $4 }
@@ -73,4 +75,4 @@ awk -v limit="$limit_pct" '
         printf "FIGURE idle_power_pct %.2f\n", share
         if (share > limit) { printf "CHECK idle_power FAIL idle power is %.2f%% of full load, limit %d%%\n", share, limit; exit 1 }
         print "CHECK idle_power PASS"
-    }' "$build/load.power.log" "$build/idle.power.log"
+    }' "$build/power.log"

@@ -71,6 +71,7 @@ lines += ["", f"total {total}"]
 with open(report_path, "w") as report:
     report.write("\n".join(lines) + "\n")
 print("\n".join(lines))
+print(f"{check}: layout {gds}, top cell {top.name}")
 
 print(f"FIGURE shapes_above_m7 {total}")
 if total:

@@ -11,6 +11,7 @@ fail() {
 }
 
 [ -n "$netlist" ] && [ -s "$netlist" ] || fail "no netlist ${netlist:-given}"
+echo "scan_shift: netlist $netlist"
 
 # chains by structure
 DESIGN=$netlist CHAINS=$build/chains.txt openroad -no_init -exit scripts/scan_chains.tcl > "$build/chains.log" 2>&1
@@ -24,7 +25,7 @@ cells=${BUILD:-build}/scripts/models/cells.v
 [ -s "$cells" ] || scripts/cell_models.sh "$cells" > /dev/null || fail "no cell models"
 iverilog -g2012 -o "$build/shift.vvp" -s scan_shift_tb scripts/scan_shift_tb.sv "$netlist" "$cells" \
     scripts/models/fakeram.v scripts/models/clock_gate.v > "$build/compile.log" 2>&1 \
-    || { tail -5 "$build/compile.log"; fail "iverilog could not compile $netlist"; }
+    || fail "iverilog could not compile $netlist: $(grep -m1 -i error "$build/compile.log")"
 timeout 3600 vvp -n "$build/shift.vvp" $arguments > "$build/shift.log" 2>&1 || { tail -5 "$build/shift.log"; fail "shift simulation stopped"; }
 grep '^scan_shift:' "$build/shift.log"
 grep -q '^scan_shift: done' "$build/shift.log" || fail "shift simulation ended early (see $build/shift.log)"

@@ -45,8 +45,8 @@ if {$cells == 0} { fail "no standard cells in $netlist" }
 set die [$block getDieArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
-puts [format "utilization: %d cells of %.1f um2 in %s, core %.1f um2 less %d macros of %.1f um2, outline %.3f x %.3f um" \
-    $cells $cell_area $netlist $core_area $macros $macro_area [microns [$die dx]] [microns [$die dy]]]
+puts [format "utilization: %d cells of %.1f um2 in %s, core of %s %.1f um2 less %d macros of %.1f um2, outline %.3f x %.3f um" \
+    $cells $cell_area $netlist $floorplan $core_area $macros $macro_area [microns [$die dx]] [microns [$die dy]]]
 figure utilization_pct [format %.2f [expr {100 * $utilization}]]
 figure outline_aspect [format %.3f $aspect]
 

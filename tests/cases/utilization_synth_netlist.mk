@@ -1,2 +1,2 @@
 # The synthesized netlist has no scan flops, so its cells fill the floorplan well below the planned share.
-UTILIZATION_BAD_NETLIST = $(BUILD)/hix/synth.v
+UTILIZATION_BAD_NETLIST = $(STAGES)/synth.v
