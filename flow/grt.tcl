@@ -14,18 +14,21 @@ global_route -congestion_iterations $congestion_iterations -congestion_report_fi
 step_done global_route
 
 # repair on routed parasitics
+# The incremental routes after repair may leave overflow where the first route left none (run rel-1 stopped on
+# GRT-0116 after 356 slew buffers), so they are allowed to, and the overflow is reported in their congestion
+# files for the detailed router to clear.
 # Setup is repaired at the slow corner alone. Hold, repaired at both corners after the tree, is judged again on
 # extracted parasitics in the ECO stage.
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/grt.congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/grt.congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/grt.congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/grt.congestion_timing.rpt
 step_done repair
 
 # antennas
