@@ -57,6 +57,13 @@ dict for {name net} $changed {
 puts "eco: [dict size $changed] nets rerouted"
 global_route -end_incremental -congestion_report_file $build_dir/eco.congestion.rpt
 set_thread_count $drt_threads
-detailed_route -output_drc $build_dir/eco.drc.rpt \
-    -droute_end_iter $drt_end_iteration -verbose 1
+
+# The router can stop on a pin that lost its access point next to a new cell (DRT-1231 in run rel-2, on a scan
+# enable pin of an untouched net). The stage then keeps the detailed-routed database without the ECO, and says so.
+if {[catch {detailed_route -output_drc $build_dir/eco.drc.rpt -droute_end_iter $drt_end_iteration -verbose 1} message]} {
+    puts "eco: routing of the ECO failed: $message"
+    puts "eco: the detailed-routed database is kept without the ECO's repairs"
+    file copy -force $build_dir/drt.odb $build_dir/eco.odb
+    exit
+}
 save_stage eco
