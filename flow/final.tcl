@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/settings/route.tcl
+source flow/settings/final.tcl
 load_stage eco
 
 # fill

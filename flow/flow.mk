@@ -112,7 +112,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sum
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 
 $(FLOW_DIR)/final.sum: $(FLOW_DIR)/eco.odb flow/final.tcl flow/stream.py flow/setup.tcl $(SETTINGS) \
-    flow/settings/route.tcl $(KIT_DIR)/kit.sum
+    flow/settings/route.tcl flow/settings/final.tcl $(KIT_DIR)/kit.sum
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.sum
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 	$(call run,stream,$(PYTHON_EXE) flow/stream.py $(KIT_DIR) $(FLOW_DIR)/final.def $@)
