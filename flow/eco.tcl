@@ -64,6 +64,7 @@ if {[catch {detailed_route -output_drc $build_dir/eco.drc.rpt -droute_end_iter $
     puts "eco: routing of the ECO failed: $message"
     puts "eco: the detailed-routed database is kept without the ECO's repairs"
     file copy -force $build_dir/drt.odb $build_dir/eco.odb
+    file mtime $build_dir/eco.odb [clock seconds]
     exit
 }
 save_stage eco
