@@ -41,6 +41,48 @@ what = "unread_input"
 names = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are word aligned and at most 30 bits wide, and the block does not distinguish APB protection types"
 
+# clock-domain crossings
+# Shift mode only shifts the chains and is not searched, so the entries are for the functional mode.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_q", "u_regs.request_q"]
+modes = ["func"]
+reason = "four-phase request and acknowledge of an APB register access, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.first_stage", "u_apb_reset.second_stage"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the APB reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.second_stage", "u_core_reset.second_stage"]
+modes = ["func"]
+reason = "each domain's synchronized reset also resets the register bridge's side in the other domain, through a synchronizer there"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata_q", "u_regs.core_slverr_q"]
+to = ["u_regs.prdata_q", "u_regs.pslverr_q"]
+modes = ["func"]
+reason = "read data and error are held from the acknowledge until the request falls; the APB side loads them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.write_q", "u_regs.wdata_q", "u_regs.strobe_q", "u_regs.address_q"]
+to = ["u_regs.access_write", "u_regs.access_wdata", "u_regs.access_strobe", "u_regs.access_address"]
+modes = ["func"]
+reason = "the access is held from the request until the acknowledge returns; the core side loads it on the synchronized request"
+
 # drivers and loads of the neighbouring blocks
 [[timing.port]]
 name = "*"
