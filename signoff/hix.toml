@@ -89,6 +89,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# scan ports: the tester takes a fifth of the chain clock's period on each side, in both modes
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
 # in shift the functional ports keep the budgets of their interfaces
 [[timing.port]]
 name = "req_*"
