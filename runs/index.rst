@@ -128,3 +128,53 @@ reached the stage that measures them. The record named in the last column gives 
      - not kept
      - not kept
      - :doc:`grt-1`
+   * - grt-2
+     - wide upper clock levels, reset trees, balance on routed lengths (place-4)
+     - -97.2
+     - not kept
+     - +2.1 (SS)
+     - 0
+     - not routed
+     - not kept
+     - not kept
+     - :doc:`grt-2`
+   * - drt-1
+     - detailed routing of grt-1, killed in the stubborn-tiles pass
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 69 router markers after pass 11
+     - not kept
+     - not kept
+     - :doc:`drt-1`
+   * - freeze
+     - floorplan of the frozen RTL
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 9,318 (scan netlist)
+     - 63,080 (synthesis)
+     - :doc:`freeze`
+   * - rel-1
+     - make signoff at 7abcbfa, stopped after global routing
+     - -41.3 (global route)
+     - -513
+     - -70.0 (SS)
+     - 0
+     - not routed
+     - not kept
+     - not kept
+     - :doc:`rel-1`
+   * - rel-2
+     - make signoff on the frozen RTL, through GDS and sign-off
+     - -61.2 (sign-off, extracted)
+     - -3,197
+     - -37.1 (FF)
+     - 0
+     - 225 router markers, 116 deck markers in sampled windows
+     - 10,083
+     - 69,551 placed
+     - :doc:`rel-2`
