@@ -54,7 +54,14 @@ slew at typical reached 206.7 ps on 1,528 pins.
 Sign-off (``signoff run signoff/hix.toml``, 17 minutes) gave SIGNOFF FAIL with 20 checks passed. Failed: crossings
 (no entries yet), routing, ir (VSS 4.25%), drc, slack, clocks (slew), electrical (slew on 94 pins, no port buffers),
 sdc (no budget for the scan ports) and record (no recorded figures yet). The crossing and scan-port entries were
-added afterwards; crossings then passed on this netlist (8 of 8 items). The own checks passed except insertion
+added afterwards, and the misses listed in signoff/pending. On the same layout, ``signoff run signoff/hix.toml --record``
+then gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN hix (not signed off): 22 passed; open: routing, ir, drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and wrote runs/signoff.csv. The own checks passed except insertion
 delay:
 
 .. code-block:: text
