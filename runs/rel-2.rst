@@ -85,7 +85,7 @@ detailed route 3,025 s (eight threads), ECO 867 s, final and GDS 59 s.
    :width: 360
 
 Not done in this run: an ECO in the layout, and one ``make signoff`` without a stop. The five worst hold paths at FF end on
-scan inputs (SI), from one chain flop to the next, which the ECO's hold repair would have taken. Not analysed
+scan inputs (SI), from one chain flop to the next. Not analysed
 yet: the share of such paths among the 990, the cause of the clock-pin slew, the AXI output paths through the slices'
 output select, and the VSS drop near the north-east corner. The DRC and Rect Only markers follow from the
 double-width clock rule, whose width is an even multiple of the minimum.
