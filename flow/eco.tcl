@@ -58,8 +58,8 @@ puts "eco: [dict size $changed] nets rerouted"
 global_route -end_incremental -congestion_report_file $build_dir/eco.congestion.rpt
 set_thread_count $drt_threads
 
-# The router can stop on a pin that lost its access point next to a new cell (DRT-1231 in run rel-2, on a scan
-# enable pin of an untouched net). The stage then keeps the detailed-routed database without the ECO, and says so.
+# The router can stop on a pin that has lost its access point (DRT-1231 in run rel-2, on a scan-enable pin). The
+# stage then keeps the detailed-routed database without the ECO, and says so.
 if {[catch {detailed_route -output_drc $build_dir/eco.drc.rpt -droute_end_iter $drt_end_iteration -verbose 1} message]} {
     puts "eco: routing of the ECO failed: $message"
     puts "eco: the detailed-routed database is kept without the ECO's repairs"
