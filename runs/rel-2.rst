@@ -19,6 +19,12 @@ also moved to commit 8c16c36 (incremental routes after repair may leave overflow
 - Filler placement stopped on ``[ERROR DPL-0050] No fillers found for LVTN``, as only R fillers were named. Every
   flavor's fillers are now named (commit b6c7bd6).
 
+A trial of the ECO stage on the rel-2 routed database, with the router run again in the same session after each
+DRT-1231 and the wires of every net on the named instance taken out first, ran without a crash, but each attempt
+stopped on another scan-enable pin (``u_cache.c4\[2\]$_DFFE_PP_/SE`` on the second) after about six minutes, and
+the trial was stopped after two. Both pins hang on leaf nets of the scan-enable tree that the stitch stage builds
+(``fanout_721_net``, ``fanout_725_net``). The trial is not part of the stage.
+
 Timing fell from global routing to extraction. The ECO stage read the extracted parasitics of the routed database:
 
 .. list-table::
