@@ -54,7 +54,18 @@ proc split_loads {loads parts} {
         [split_loads [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
 }
 
+# Splits loads in halves across the longer side until every part has at most max_count loads and a bounding box
+# whose half-perimeter is at most max_extent microns.
+proc split_compact {loads max_count max_extent} {
+    set xs [lsort -real [lmap load $loads {lindex $load 1}]]
+    set ys [lsort -real [lmap load $loads {lindex $load 2}]]
+    set extent [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $loads] <= 1 || ([llength $loads] <= $max_count && $extent <= $max_extent)} { return [list $loads] }
+    return [concat {*}[lmap part [split_loads $loads 2] {split_compact $part $max_count $max_extent}]]
+}
+
 set cell_count 0
+set branch_nets {}
 proc new_driver {master prefix loads {input A} {output Y}} {
     global block db cell_count
     set name ${prefix}_$cell_count
@@ -82,6 +93,7 @@ proc branch {loads levels prefix} {
         if {![llength $group]} continue
         set below [branch $group [expr {$levels - 1}] $prefix]
         set buffer [new_driver $branch_buffer $prefix $below]
+        lappend ::branch_nets [[$buffer findITerm Y] getNet]
         lappend inputs [list [$buffer findITerm A] {*}[centroid $below]]
     }
     return $inputs
@@ -170,7 +182,7 @@ foreach unit $units {
 lappend unit_nets [[$block findBTerm pclk] getNet]
 set report [open $build_dir/cts.rpt w]
 set balanced {}
-set wide_nets [list $trunk]
+set upper_nets [list $trunk]
 foreach unit_net $unit_nets {
     set unit_name [$unit_net getName]
     set drivers {}
@@ -185,7 +197,7 @@ foreach unit_net $unit_nets {
         if {[string match ICG* [$master getName]]} {
             incr gates
             set gate_net [[$inst findITerm GCLK] getNet]
-            set groups [split_loads [loads_of $gate_net] [expr {int(ceil([llength [loads_of $gate_net]] / double($cluster_flops)))}]]
+            set groups [split_compact [loads_of $gate_net] $cluster_flops $cluster_extent]
             $inst swapMaster [$db findMaster $bank_gate]
             place_at $inst {*}[centroid [lindex $groups 0]]
             lappend clusters [list [$inst findITerm CLK] {*}[centroid [lindex $groups 0]]]
@@ -203,7 +215,7 @@ foreach unit_net $unit_nets {
         }
     }
     if {[llength $direct]} {
-        foreach group [split_loads $direct [expr {int(ceil([llength $direct] / double($cluster_flops)))}]] {
+        foreach group [split_compact $direct $cluster_flops $cluster_extent] {
             set buffer [new_driver $leaf_buffer clock_leaf $group]
             lappend clusters [list [$buffer findITerm A] {*}[centroid $group]]
             lappend drivers [list $buffer A Y]
@@ -213,9 +225,9 @@ foreach unit_net $unit_nets {
     set tops [branch $clusters $tree_levels clock_branch]
     foreach input $tops {
         [lindex $input 0] connect $unit_net
-        lappend wide_nets [[[[lindex $input 0] getInst] findITerm Y] getNet]
+        lappend upper_nets [[[[lindex $input 0] getInst] findITerm Y] getNet]
     }
-    lappend wide_nets $unit_net
+    lappend upper_nets $unit_net
     foreach buffer $macros {
         lassign [pin_point [$buffer findITerm A]] x y
         set nearest {}
@@ -231,15 +243,66 @@ foreach unit_net $unit_nets {
     if {$unit_name ne "pclk"} { lappend balanced [list [$unit_net getFirstOutput] $drivers] }
     puts $report [format "unit %s gates %d clusters %d direct %d" $unit_name $gates [llength $clusters] [llength $direct]]
 }
+
+# repeaters on the upper levels
+# The unit nets and the first branch level reach loads up to 120 um away. In run rel-2 their far loads saw up to
+# 225 ps of slew at typical, where the clock-pin limit is 60 ps. Every load further than the reach from its driver
+# gets a chain of repeaters on the straight line between them, one a reach apart. The repeaters' nets join the
+# upper levels.
+proc add_repeaters {net reach master} {
+    global block db cell_count
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return {} }
+    lassign [pin_point $driver] x0 y0
+    set added {}
+    foreach load [loads_of $net] {
+        lassign $load iterm x1 y1
+        set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set count [expr {int(ceil($distance / $reach)) - 1}]
+        if {$count < 1} continue
+        $iterm disconnect
+        set feed $net
+        for {set i 1} {$i <= $count} {incr i} {
+            set name clock_repeater_$cell_count
+            incr cell_count
+            set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+            set out [odb::dbNet_create $block $name]
+            $out setSigType CLOCK
+            [$inst findITerm A] connect $feed
+            [$inst findITerm Y] connect $out
+            set f [expr {double($i) / ($count + 1)}]
+            place_at $inst [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]
+            lappend added $out
+            set feed $out
+        }
+        $iterm connect $feed
+    }
+    return $added
+}
+# The lower branch level gets repeaters too (run tree-1: a branch net of the channel between two data macros also
+# fed a cluster 71 um away, above the macro, and its near loads saw 515 ps of slew on global-route parasitics).
+set repeated {}
+foreach net $upper_nets {
+    if {$net eq $trunk} continue
+    lappend repeated {*}[add_repeaters $net $clock_reach $repeater_buffer]
+}
+set lower_repeated {}
+foreach net $branch_nets {
+    if {[lsearch -exact $upper_nets $net] >= 0} continue
+    lappend lower_repeated {*}[add_repeaters $net $clock_reach $repeater_buffer]
+}
+lappend upper_nets {*}$repeated
+puts $report "repeaters [llength $repeated] on the upper levels, [llength $lower_repeated] on the lower branch level"
 puts $report "tree cells $cell_count"
 close $report
 step_done tree
 
-# wide upper levels
-# The trunk, the unit nets and the first branch level run up to 100 um. At twice the width and spacing their
-# resistance halves.
-create_ndr -name clock_wide -width $wide_clock_layers -spacing $wide_clock_layers
-foreach net $wide_nets { assign_ndr -ndr clock_wide -net [$net getName] }
+# spacing on the upper levels
+# The trunk, the unit nets, the first branch level and their repeaters get twice the spacing, which takes
+# coupling off them. Run rel-2 also doubled their width; the ASAP7 rules forbid a width of an even multiple of the
+# minimum and bends in wide wires on M4 to M7 (116 markers), so the width stays the minimum.
+create_ndr -name clock_spaced -spacing $clock_spacing_layers
+foreach net $upper_nets { assign_ndr -ndr clock_spaced -net [$net getName] }
 
 # legalize the tree
 detailed_placement

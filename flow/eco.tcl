@@ -8,10 +8,10 @@ foreach pattern $dont_use { set_dont_use [get_lib_cells $pattern] }
 set block [ord::get_db_block]
 report_stage eco_before
 
-# A routed database that meets timing at both corners is kept as it is.
+# A routed database that meets timing at both corners, with no slew or capacitance miss, is kept as it is.
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
     puts "eco: no misses, database unchanged"
     save_stage eco
     exit
@@ -27,6 +27,10 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 global_route -start_incremental
 set rejoined [remove_scan_input_chains $scan_input_chain_limit]
+
+# Slew and capacitance are repaired on the extracted parasitics first (run rel-2 left 94 pins over the slew limit
+# at the slow corner; nothing repaired slew after detailed routing then).
+repair_design
 
 # The ECO is for the last misses. With more setup endpoints than the limit the misses are left for the earlier
 # stages, since a repair of that size in a session with both corners takes hours, and only hold is repaired.
@@ -58,11 +62,64 @@ puts "eco: [dict size $changed] nets rerouted"
 global_route -end_incremental -congestion_report_file $build_dir/eco.congestion.rpt
 set_thread_count $drt_threads
 
-# The router can stop on a pin that has lost its access point (DRT-1231 in run rel-2, on a scan-enable pin). The
-# stage then keeps the detailed-routed database without the ECO, and says so.
-if {[catch {detailed_route -output_drc $build_dir/eco.drc.rpt -droute_end_iter $drt_end_iteration -verbose 1} message]} {
-    puts "eco: routing of the ECO failed: $message"
-    puts "eco: the detailed-routed database is kept without the ECO's repairs"
+# The router can stop on a pin that has no access point (DRT-1231). In run rel-2 it stopped on the scan-enable pin
+# of a register next to a new hold buffer, on a net the ECO had not touched, and again on another scan-enable pin
+# after that net alone was rerouted. The stage then takes out the wires of every net on that pin of every cell of
+# that master and routes again (trial on the rel-2 database: with the wires of 519 scan-enable nets taken out, the
+# router ran all its passes). After the last attempt the detailed-routed database is kept without the ECO, and the
+# log says so.
+set attempts 0
+set handled {}
+while {[catch {detailed_route -output_drc $build_dir/eco.drc.rpt -droute_end_iter $drt_end_iteration -verbose 1} message]} {
+    incr attempts
+    puts "eco: routing attempt $attempts failed: $message"
+    set log [open $build_dir/eco.log r]
+    set text [read $log]
+    close $log
+    set fresh {}
+    foreach {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        if {![dict exists $handled $pin]} { lappend fresh $pin }
+    }
+    if {$attempts >= $eco_route_attempts || ![regexp {DRT-1231} $message] || ![llength $fresh]} {
+        puts "eco: routing of the ECO failed; the detailed-routed database is kept without the ECO's repairs"
+        file copy -force $build_dir/drt.odb $build_dir/eco.odb
+        file mtime $build_dir/eco.odb [clock seconds]
+        exit
+    }
+    foreach pin $fresh {
+        dict set handled $pin 1
+        set cut [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+        set term [string range $pin [expr {$cut + 1}] end]
+        if {$inst eq "NULL"} { puts "eco: instance of $pin not found"; continue }
+        set master [$inst getMaster]
+        set count 0
+        foreach other [$block getInsts] {
+            if {[$other getMaster] ne $master} continue
+            set net [[$other findITerm $term] getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr count
+            }
+        }
+        puts "eco: $pin has no access point; wires of $count nets on $term of [$master getName] taken out"
+    }
+}
+
+# An ECO of thousands of cells may not route clean: on the rel-2 database 3,540 hold buffers left 6,191 markers
+# after the router's last pass, against 225 of detailed routing. The ECO's routing is kept only if it leaves at
+# most the allowance more markers than detailed routing did; otherwise the detailed-routed database is kept.
+proc markers {file} {
+    set channel [open $file r]
+    set count [regexp -all {violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+set eco_markers [markers $build_dir/eco.drc.rpt]
+set drt_markers [markers $build_dir/drt.drc.rpt]
+puts "eco: $eco_markers routing markers after the ECO, $drt_markers after detailed routing"
+if {$eco_markers > $drt_markers + $eco_marker_allowance} {
+    puts "eco: the ECO's routing leaves more markers than allowed; the detailed-routed database is kept without the ECO's repairs"
     file copy -force $build_dir/drt.odb $build_dir/eco.odb
     file mtime $build_dir/eco.odb [clock seconds]
     exit

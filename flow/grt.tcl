@@ -19,8 +19,10 @@ step_done global_route
 # files for the detailed router to clear.
 # Setup is repaired at the slow corner alone. Hold, repaired at both corners after the tree, is judged again on
 # extracted parasitics in the ECO stage.
+# Slew is repaired with a margin of a fifth: on extracted parasitics run rel-2 had 94 pins over the limit at the
+# slow corner, worst 451 ps against 320 ps, after a repair to the limit itself here.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $grt_slew_margin_pct
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/grt.congestion_repair.rpt

@@ -11,6 +11,11 @@ foreach pattern $dont_use { set_dont_use [get_lib_cells $pattern] }
 global_placement -timing_driven -density $place_density
 step_done global_placement
 
+# port buffers
+# Every port that switches gets a buffer of its own between it and the logic (run rel-2: 279 ports met logic
+# directly). The clock ports are left to the tree, and inputs held by case analysis are not buffered.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # repair
 estimate_parasitics -placement
 repair_design

@@ -11,9 +11,16 @@ set bank_gate ICGx5_ASAP7_75t_SL
 set leaf_buffer BUFx6f_ASAP7_75t_SL
 set branch_buffer BUFx16f_ASAP7_75t_SL
 set macro_buffer BUFx12_ASAP7_75t_SL
-set cluster_flops 32
+# Clusters of 32 registers left far loads of a bank gate at up to 206 ps of slew at typical in run rel-2 (limit
+# 60 ps), on nets whose loads spread over up to 42 x 34 um. A cluster is halved until it has at most this many
+# registers and a bounding box of at most this half-perimeter.
+set cluster_flops 24
+set cluster_extent 30.0
 set tree_levels 2
-set wide_clock_layers {M4:M7 *2}
+# Upper-level clock nets are repeated every this many microns of Manhattan distance.
+set clock_reach 35.0
+set repeater_buffer BUFx16f_ASAP7_75t_SL
+set clock_spacing_layers {M4:M7 *2}
 
 # balance
 set pad_buffer BUFx2_ASAP7_75t_SL

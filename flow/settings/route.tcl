@@ -6,6 +6,9 @@ set route_clock_layers M4-M7
 set route_adjustments {M2 0.40 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set congestion_iterations 100
 
+# repair after global route: slew margin in percent of the limit
+set grt_slew_margin_pct 20
+
 # detailed route
 # The router stops before its stubborn-tiles pass, which took the memory from 11 GB to over 47 GB within ten
 # minutes and was killed, with 69 markers left after the pass before it.
@@ -15,6 +18,10 @@ set drt_threads 8
 
 # eco
 set eco_setup_endpoint_limit 200
+# detailed-route attempts in the ECO when the router stops on a pin without access point
+set eco_route_attempts 4
+# markers that the ECO's routing may add to those of detailed routing
+set eco_marker_allowance 50
 
 # fill
 set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
