@@ -178,3 +178,53 @@ reached the stage that measures them. The record named in the last column gives 
      - 10,083
      - 69,551 placed
      - :doc:`rel-2`
+   * - tree-1
+     - clock tree and balance on the rel-2 placement
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not kept
+     - not kept
+     - :doc:`tree-1`
+   * - tree-2
+     - clock tree and balance on the rel-2 placement
+     - -14.0 (tree stage, after setup repair)
+     - -16
+     - +8.3 (FF, tree stage)
+     - not routed
+     - not routed
+     - not kept
+     - not kept
+     - :doc:`tree-1`
+   * - eco-1
+     - ECO stage on the rel-2 routed database
+     - not timed after the ECO
+     - not timed after the ECO
+     - -53.4 (FF) before the ECO
+     - not measured
+     - 6,191 router markers
+     - not kept
+     - not kept
+     - :doc:`eco-1`
+   * - hold-1
+     - hold repair on the rel-3 global-route database, stopped
+     - -203.9 (fresh global route)
+     - -9,331
+     - -36.4 (FF), -25.0 when stopped
+     - 0
+     - not routed
+     - not kept
+     - not kept
+     - :doc:`eco-1`
+   * - rel-3
+     - make signoff at 2591f05 from a clean checkout, run through
+     - -61.2 (sign-off, extracted)
+     - -3,197
+     - -37.1 (FF)
+     - 0
+     - 225 router markers, 116 deck markers in sampled windows
+     - 10,083
+     - 69,551 placed
+     - :doc:`rel-3`

@@ -15,7 +15,8 @@ also moved to commit 8c16c36 (incremental routes after repair may leave overflow
      [ERROR DRT-1231] Pin u_req.s2\[10\]$_DFFE_PP_/SE does not have access point
 
   The stage now keeps the detailed-routed database when its router fails, and says so in its log (commit
-  5f4e222). The layout therefore has none of the ECO's 89 hold buffers.
+  5f4e222). The layout therefore has none of the ECO's hold buffers (the repair's summary line reads 89; run
+  eco-1 counted 3,540 new buffers from the same repair).
 - Filler placement stopped on ``[ERROR DPL-0050] No fillers found for LVTN``, as only R fillers were named. Every
   flavor's fillers are now named (commit b6c7bd6).
 
