@@ -228,3 +228,13 @@ reached the stage that measures them. The record named in the last column gives 
      - 10,083
      - 69,551 placed
      - :doc:`rel-3`
+   * - rel-4
+     - make signoff at cb8f725 from a clean checkout, run through
+     - -78.0 (sign-off, extracted)
+     - -8,558
+     - -39.1 (FF)
+     - 0
+     - 72 router markers, 0 deck markers in sampled windows
+     - 10,602
+     - 73,157 placed
+     - :doc:`rel-4`
