@@ -11,8 +11,12 @@ foreach {layer adjustment} $route_adjustments { set_global_routing_layer_adjustm
 pin_access
 # A few gcells of overflow may stay for the detailed router, which the congestion file lists and the log counts
 # (run pre-6: four gcells of overflow 1 in a canyon after 100 iterations stopped the balance stage's route).
+# The first route is resistance-aware, so that clock nets are routed first and keep their paths over the tag
+# macros: in run rep-1 the clock net of the AXI unit went round way 1's tag macro (154.5 um for a half-perimeter of
+# 60.0 um) and its port registers lay +48.8 ps from the mean arrival (study tree-7). The incremental routes of the
+# repair rounds run without the mode.
 file delete -force $build_dir/grt.congestion.rpt
-global_route -congestion_iterations $congestion_iterations -congestion_report_file $build_dir/grt.congestion.rpt \
+global_route -resistance_aware -congestion_iterations $congestion_iterations -congestion_report_file $build_dir/grt.congestion.rpt \
     -allow_congestion -verbose
 set overflow 0
 if {[file exists $build_dir/grt.congestion.rpt]} {
