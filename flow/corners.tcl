@@ -98,6 +98,27 @@ proc cluster_drivers {clock_port} {
     return $drivers
 }
 
+# Every net of the clock trees, from the given clock ports through the tree's buffers and clock gates.
+proc clock_tree_nets {clock_ports} {
+    set block [ord::get_db_block]
+    set nets {}
+    set pending [lmap port $clock_ports { [$block findBTerm $port] getNet }]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^(BUF|ICG)} [$master getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
+                set output [[[$iterm getInst] findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]] getNet]
+                if {$output ne "NULL"} { lappend pending $output }
+            }
+        }
+    }
+    return $nets
+}
+
 # Delay buffers go in front of the cluster drivers that the routed tree reaches early, up to its latest register.
 # Macros, clocked early on purpose, are left out of the latest arrival.
 proc pad_clusters {clock_port pad_master pad_delay tolerance} {
