@@ -439,6 +439,29 @@ reached the stage that measures them. The record named in the last column gives 
      - not kept
      - not kept
      - :doc:`tree-7`
+   * - rel-10
+     - make signoff SIGNOFF_ARGS=--record at aea8b25 (T2 in the flow) from a clean checkout, stopped during global
+       routing when trial D of tree-8 had reached global route on both placements; its balance stage wrote the
+       same figures as tree-7's T2 on rel-9's placement (52 delay buffers, latest 262.4 ps)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not kept
+     - not kept
+     - :doc:`tree-8`
+   * - tree-8
+     - study of the second placement's late trial route; trial D (the balance stage's trial route on the clock-tree
+       nets alone) from the trees of rel-9 and rep-1 through global route
+     - D: +21.5 (rel-9's placement) and +23.6 (rep-1's) at global route
+     - not measured
+     - not measured
+     - D: 0 gcells on both
+     - not routed
+     - not kept
+     - not kept
+     - :doc:`tree-8`
 
 Sign-off trials
 ---------------

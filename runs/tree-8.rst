@@ -1,0 +1,140 @@
+tree-8: the balance stage's trial route on the clock-tree nets alone
+===================================================================
+
+Study tree-7 took the clock-net detours round way 1's tag macro away with the global router's resistance-aware
+mode (T2), and T2's routed layouts of the two placements gave insertion delays of 273.9 and 296.1 ps, 22.2 ps
+apart where closure asks for 10 ps. This study finds where the rest of the spread comes from and tries one fix.
+
+Where the spread came from
+--------------------------
+
+With T2, the balance stage's trial route of the second placement (rep-1's, density 0.71) still ended with 71
+gcells of overflow, along the top of the data-macro row (y = 82 to 85 um) and along the edges of way 1's tag macro
+(x = 110 to 112 and 118 to 121 um). The clusters just above that band, the cache's write-data clusters at x = 130
+to 154 um and y = 99 to 104 um, came out late, and the balance padded the other clusters up to them. The first
+placement's trial route had no overflow and needed few delay buffers. The balance logs of tree-7's T2 trials:
+
+.. code-block:: text
+
+   T2 on rel-9's placement  clock: registers before the delay buffers (11985): mean 243.9, median 243.5, 90th percentile 252.0, latest 262.4 ps
+   T2 on rel-9's placement  clock: latest register 262.4 ps on routed parasitics, 52 delay buffers
+   T2 on rep-1's placement  clock: registers before the delay buffers (11985): mean 259.3, median 255.9, 90th percentile 279.6, latest 308.8 ps
+   T2 on rep-1's placement  clock: latest register 308.8 ps on routed parasitics, 1507 delay buffers
+   T2 on rep-1's placement  clock: late cluster _107304__copy_618 at (144.2, 99.6), latest register 308.8 ps
+
+The final route of the second placement did not keep those clusters late: its mean arrival at global route was
+277.1 ps, of which the 1,507 delay buffers account for about 31 ps (the balance's own figure, mean 259.3 before and
+290.2 ps after them), while the first placement's was 247.1 ps with 52 buffers. The trial route exists only to give
+the balance the tree's routed parasitics, and the signal nets' congestion in it sets the target of the whole tree.
+
+Trial D: route the tree's nets alone
+------------------------------------
+
+Trial D routes only the nets of the ``clk`` and ``pclk`` trees (from the ports through the tree's buffers and clock
+gates) in the trial route, with the resistance-aware mode, and balances on those routes. Everything else is the
+flow of commit aea8b25 (T2 in the flow). It ran from the tree-stage databases of rel-9 (density 0.72, "first
+placement") and of rep-1 (density 0.71, "second placement"), with the flow's four threads, the two side by side.
+The flow's balance stage with the change (commit 36df129) was then run on the first placement's tree again and wrote
+a database equal byte for byte to the trial's.
+
+First the trees were only routed and timed, without delay buffers:
+
+.. code-block:: text
+
+   first placement   trial: 3015 clock nets routed alone
+   first placement   trial: route 35 s
+   first placement   trial: 904 clusters, latest-register quantiles 10% 235.5 50% 243.1 90% 251.1 95% 254.4 99% 258.8 max 261.1
+   second placement  trial: 2606 clock nets routed alone
+   second placement  trial: route 35 s
+   second placement  trial: 859 clusters, latest-register quantiles 10% 238.3 50% 246.1 90% 256.8 95% 258.9 99% 261.1 max 263.3
+
+The route left no overflow on either placement (no congestion report was written). Routed alone, the two trees
+come out within 3.2 ps of each other in mean arrival and within 2.2 ps in latest register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Balance stage
+     - T2, first placement
+     - T2, second placement
+     - D, first placement
+     - D, second placement
+   * - Mean arrival before the delay buffers (ps)
+     - 243.9
+     - 259.3
+     - 243.1
+     - 246.3
+   * - Latest register (ps)
+     - 262.4
+     - 308.8
+     - 261.1
+     - 263.3
+   * - Delay buffers
+     - 52
+     - 1,507
+     - 31
+     - 27
+   * - Mean arrival after the delay buffers (ps)
+     - 245.0
+     - 290.2
+     - 243.7
+     - 246.9
+   * - Stage time (s)
+     - 461 (tree-7), 582 (rel-10)
+     - 589
+     - 52
+     - 54
+
+Global route
+------------
+
+.. code-block:: text
+
+   D, first placement   grt: 0 gcells with overflow after the first route
+   D, first placement   grt: repair round 1, worst setup slack 21.5 ps on the new routes
+   D, first placement   clock: clk mean arrival 246.7 ps over 11985 registers; 1225 registers on port paths from 236.8 ps (u_response.rsp_data_q[26]$_SDFFE_PN0P_/CLK) to 263.3 ps (u_req.pin_data[49]$_DFFE_PP_/CLK): -10.0 and +16.6 ps from the mean
+   D, second placement  grt: 0 gcells with overflow after the first route
+   D, second placement  grt: repair round 1, worst setup slack 23.6 ps on the new routes
+   D, second placement  clock: clk mean arrival 248.6 ps over 11985 registers; 1225 registers on port paths from 233.7 ps (u_axi.read_data_q[12]$_SDFFE_PN0P_/CLK) to 258.7 ps (u_axi.u_write_data.entry0[113]$_SDFFE_PN0P_/CLK): -14.9 and +10.1 ps from the mean
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - T2, first placement
+     - T2, second placement
+     - D, first placement
+     - D, second placement
+   * - Overflow after the first route
+     - 0
+     - 71 gcells
+     - 0
+     - 0
+   * - First route, repair ended (s)
+     - 942, 1,427
+     - 3,442, 3,985
+     - 1,167, 1,600
+     - 2,382, 2,902
+   * - Setup after the repair rounds (ps)
+     - -54.7, +24.2
+     - +16.2
+     - +21.5
+     - +23.6
+   * - Mean arrival (ps)
+     - 247.1
+     - 277.1
+     - 246.7
+     - 248.6
+   * - Port registers from the mean (ps)
+     - -11.1, +13.3
+     - -24.2, +7.0
+     - -10.0, +16.6
+     - -14.9, +10.1
+
+The two placements' mean arrivals at global route are 1.9 ps apart with D, against 30.0 ps with T2, and both
+placements start detailed routing above the +20 ps of setup that closure asks for. The second placement's first
+route no longer leaves overflow. Why it does not was not found: the delay buffers stand at their cluster drivers,
+and only 29 of T2's 1,507 lie in the band of x = 110 to 170 um and y = 75 to 110 um where its overflow was
+(counted on T2's balance database), so the buffers alone do not explain it. The D trials ran side by side with the release runs rel-10 and rel-11, so
+their stage times include waiting for cores; the first route of the second placement still takes twice the first
+placement's.
