@@ -212,9 +212,10 @@ global_route -end_incremental -congestion_report_file $build_dir/eco.congestion.
 set_thread_count $drt_threads
 
 # Should the router still stop on a pin that has no access point (DRT-1231), the stage takes out the wires of
-# every net on that pin of every cell of that master and routes again (run rel-5: 11,006 scan-input nets, before
-# the seam nets above were known as the cause). After the last attempt the detailed-routed database is kept
-# without the ECO, and the log says so.
+# every net on the cells around that pin and routes again. Taking out the nets on that pin of every cell of the
+# same master, as before, was too much for the ECO's passes: 8,890 nets in run rel-11, which ended with 937
+# markers (and 11,006 in rel-5). After the last attempt the detailed-routed database is kept without the ECO, and
+# the log says so.
 set attempts 0
 set handled {}
 while {[catch {detailed_route -output_drc $build_dir/eco.drc.rpt -droute_end_iter $eco_end_iteration -verbose 1} message]} {
@@ -239,17 +240,22 @@ while {[catch {detailed_route -output_drc $build_dir/eco.drc.rpt -droute_end_ite
         set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
         set term [string range $pin [expr {$cut + 1}] end]
         if {$inst eq "NULL"} { puts "eco: instance of $pin not found"; continue }
-        set master [$inst getMaster]
         set count 0
+        set box [$inst getBBox]
+        set reach [dbu $eco_retry_reach]
         foreach other [$block getInsts] {
-            if {[$other getMaster] ne $master} continue
-            set net [[$other findITerm $term] getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr count
+            set near [$other getBBox]
+            if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
+                [$near yMax] < [$box yMin] - $eco_retry_rows * [$box dy] || [$near yMin] > [$box yMax] + $eco_retry_rows * [$box dy]} continue
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr count
+                }
             }
         }
-        puts "eco: $pin has no access point; wires of $count nets on $term of [$master getName] taken out"
+        puts "eco: $pin has no access point; wires of $count nets on the cells around it taken out"
     }
 }
 

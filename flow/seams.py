@@ -19,9 +19,13 @@ block = db.getChip().getBlock()
 # The detailed router works in tiles of seven gcells. A kept net whose M2 wire ends exactly on a tile seam, on
 # its own M2 pin whose access points all lie across the seam, leaves the far tile a pin without access point
 # (DRT-1231). Those nets are routed afresh.
+# The router's later passes shift their tiles by whole gcells, so a seam can lie on any gcell line. In run rel-11
+# the ECO's router stopped in its third pass (the log's 2nd optimization iteration) on u_tracker.replay[92]/D,
+# whose kept M2 wire ends at x = 21.09 um, five gcells west of a first-pass seam (23.94 um); the first-pass scan
+# had flagged one other net. Every gcell line is therefore taken as a seam.
 grid = block.getGCellGrid()
 origin, count, step = grid.getGridPatternX(0)
-seam_step = 7 * step
+seam_step = step
 
 
 def m2_shapes(net):
@@ -86,6 +90,6 @@ for inst in block.getInsts():
 with open(output, "w") as out:
     for name in sorted(flagged):
         out.write(f"{name}\n")
-print(f"seams: {straddling} M2 pins straddle a tile seam, {len(flagged)} of them with a wire end on it")
+print(f"seams: {straddling} M2 pins straddle a gcell line, {len(flagged)} of them with a wire end on it")
 for name, pin in sorted(flagged.items()):
     print(f"seams: {pin} on {name}")

@@ -138,3 +138,32 @@ and only 29 of T2's 1,507 lie in the band of x = 110 to 170 um and y = 75 to 110
 (counted on T2's balance database), so the buffers alone do not explain it. The D trials ran side by side with the release runs rel-10 and rel-11, so
 their stage times include waiting for cores; the first route of the second placement still takes twice the first
 placement's.
+
+Run rep-2: the second placement through the flow
+------------------------------------------------
+
+The second placement's global-routed database of trial D was taken on through the flow's scripts at commit aea8b25,
+which differ from 36df129's only in the balance stage's trial route and in a procedure that only that stage calls: detailed routing on the flow's eight threads, extraction, the seam census, the
+ECO, the final stage, the GDS and the final extraction, then the insertion-delay check and ``signoff run --only
+slack,clocks,routing`` and ``--only electrical`` on the final layout (own output folders). Its stages up to the tree are
+those of rep-1 (placement density 0.71), whose inputs the later commits did not change, and its balance database is
+the one that the flow of 36df129 writes. This is run rep-2. Detailed routing ran side by side with rel-11's, so its
+time includes waiting for cores.
+
+.. code-block:: text
+
+   rep-2  drt violations after each pass: 49004 13193 12299 1140 109 42 7 7 0 (2,935 s)
+   rep-2  eco_before: tns max -143.44, worst slack max -52.07, worst slack min 0.00, setup SS -52.1, hold SS 28.7, setup FF 170.4, hold FF 0.0
+   rep-2  clock: clk mean arrival 244.9 ps over 11985 registers; 1225 registers on port paths from 232.1 ps (u_response.rsp_data_q[11]$_SDFFE_PN0P_/CLK) to 255.7 ps (u_response.write_pointer[2]$_SDFFE_PN0P_/CLK): -12.8 and +10.8 ps from the mean
+   rep-2  eco: flavour pass 1, 23 endpoints within 5.0 ps, 169 cells swapped, worst slack 5.0 ps
+   rep-2  [INFO RSZ-0032] Inserted 79 hold buffers.
+   rep-2  eco: 0 routing markers after the ECO, 0 after detailed routing
+   rep-2  insertion_delay: build/pB/final.odb, 11992 clk sinks (7 macro clock pins) behind 1942 tree buffers and inverters, worst 262.3 ps at u_tracker.wb_line\[23\]$_SDFFE_PN0P_/CLK, worst macro 243.3 ps at u_mover.u_queue.u_ram/clk
+   rep-2  PASS  slack        39 of 39 items passed, 235 s
+   rep-2  PASS  routing      6 of 6 items passed, 553 s
+   rep-2  PASS  clocks       16 of 16 items passed, 772 s
+   rep-2  figures: wire_length_um=7.6688e+05 period_ns=0.943 setup_slack_ns=0.004944 hold_slack_ns=0.006237
+   rep-2  port_skew/func/SS/clk 0.01254 ns (at most 0.04715), u_axi.u_read_address.entry0[24]$_SDFFE_PN0P_/CLK at 0.2372, mean 0.2247; 0 of 1162 port registers over
+   rep-2  slew/func/TT 56.229 ps (at most 60), u_tracker.request[922]$_DFFE_PP_/CLK; 0 of 12077 pins over
+   rep-2  setup/func/SS 0.004944 ns (at least 0), u_tracker.valid[2]$_SDFF_PN0_/QN to u_axi.u_read_address.entry0[15]$_SDFFE_PN0P_/D
+   rep-2  hold/func/FF 0.006237 ns (at least 0), m_axi_rdata[77] to u_axi.read_data_q[77]$_SDFFE_PN0P_/D

@@ -9,7 +9,10 @@ set eco_slew_buffer BUFx4f_ASAP7_75t_L
 # killed by the system, in trial eco-2 (63 markers after passes 10 and 11) and in run rel-5 (74 after passes 9 and
 # 10). After pass 8 those runs had 80 and 92 markers, against 74 and 86 after detailed routing.
 set eco_end_iteration 8
-# detailed-route attempts in the ECO when the router stops on a pin without access point
+# detailed-route attempts in the ECO when the router stops on a pin without access point, and the cells whose nets
+# are taken out before the next attempt: those within this distance (um) and this many rows of it
 set eco_route_attempts 4
+set eco_retry_reach 5.0
+set eco_retry_rows 4
 # markers that the ECO's routing may add to those of detailed routing
 set eco_marker_allowance 50
