@@ -462,6 +462,49 @@ reached the stage that measures them. The record named in the last column gives 
      - not kept
      - not kept
      - :doc:`tree-8`
+   * - rel-11
+     - make signoff SIGNOFF_ARGS=--record at 36df129 (trial route alone) from a clean checkout, in one go; the ECO
+       stopped on DRT-1231 and was refused, so sign-off read the layout before the ECO (SIGNOFF FAIL: slack,
+       electrical)
+     - -25.7 (sign-off, no ECO; +21.5 at global route)
+     - -29.8 (extracted before the ECO)
+     - -7.4 (FF, no ECO)
+     - 0
+     - 0 router markers after detailed routing; 937 after the ECO's retry
+     - not kept
+     - 67,948 placed
+     - :doc:`rel-11`
+   * - rep-2
+     - second placement (rep-1's tree) through the flow of 36df129: trial D's global route, then detailed routing
+       on eight threads, the ECO, the final stage and ``signoff --only slack,clocks,routing`` and ``electrical``
+     - +4.9 (slack check); -52.1 extracted before the ECO
+     - -143.4 (extracted before the ECO)
+     - +6.2 (FF, slack check)
+     - 0
+     - 0 router markers after detailed routing and the ECO
+     - not kept
+     - not kept
+     - :doc:`tree-8`
+   * - eco-6
+     - the seam scan and ECO stage of eadc3e2 on a copy of rel-11's detailed-routed database
+     - not timed after the ECO
+     - not timed
+     - not timed
+     - not routed again
+     - 0 router markers after the ECO (218 hold buffers, 986 nets rerouted)
+     - not kept
+     - not kept
+     - :doc:`rel-11`
+   * - eco-7
+     - rel-11's seam scan with eadc3e2's local retry on the same copy; stopped during its second attempt
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - stopped on DRT-1231 at the same pin; the retry took out 236 nets
+     - not kept
+     - not kept
+     - :doc:`rel-11`
 
 Sign-off trials
 ---------------

@@ -1,5 +1,5 @@
 tree-8: the balance stage's trial route on the clock-tree nets alone
-===================================================================
+====================================================================
 
 Study tree-7 took the clock-net detours round way 1's tag macro away with the global router's resistance-aware
 mode (T2), and T2's routed layouts of the two placements gave insertion delays of 273.9 and 296.1 ps, 22.2 ps
@@ -167,3 +167,49 @@ time includes waiting for cores.
    rep-2  slew/func/TT 56.229 ps (at most 60), u_tracker.request[922]$_DFFE_PP_/CLK; 0 of 12077 pins over
    rep-2  setup/func/SS 0.004944 ns (at least 0), u_tracker.valid[2]$_SDFF_PN0_/QN to u_axi.u_read_address.entry0[15]$_SDFFE_PN0P_/D
    rep-2  hold/func/FF 0.006237 ns (at least 0), m_axi_rdata[77] to u_axi.read_data_q[77]$_SDFFE_PN0P_/D
+
+Remaining spread
+----------------
+
+On the extracted final layouts the insertion delay is 262.3 ps on the second placement (rep-2) and 274.1 ps on the
+first (rel-11's layout, which has no ECO; the ECO changes no clock net). That is 11.8 ps apart, against 22.2 ps for
+T2 alone and 39.9 ps for rel-9's flow, and still over the 10 ps that closure asks for. Both latest registers were
+walked stage by stage at SS on the balance stage's trial route (the tree's nets routed alone, as the stage does) and
+on the final extracted parasitics (arrival at each stage's input, ps, with slew):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage input, first placement, ``u_cache.read_data[632]``
+     - Trial route
+     - Final, extracted
+   * - ``u_pipe_gate.u_cell`` at (88.4, 116.8) um
+     - 53.8, 25.5
+     - 57.2, 23.7
+   * - ``clock_branch_856`` at (100.2, 117.0) um
+     - 95.6, 67.0
+     - 95.6, 60.7
+   * - ``clock_branch_850`` at (108.6, 117.0) um
+     - 134.5, 38.3
+     - 131.0, 35.8
+   * - tree-stage delay buffer ``clock_pad_2025`` at (128.8, 116.2) um, the first load beyond way 1's tag macro
+     - 164.5, 22.9
+     - 182.4, 83.4
+   * - cluster driver (bank gate copy) at (128.6, 115.7) um
+     - 221.0, 17.2
+     - 244.7, 15.9
+   * - register CLK
+     - 251.0, 27.5
+     - 274.1, 26.5
+
+The whole difference arises on one net, ``clock_branch_850``, from the branch buffer west of way 1's tag macro
+to its seven loads east of it: 30 ps and 23 ps of slew on the trial route, 51 ps and 83 ps of slew on the final
+route, and the slow edge costs the next stage 6 ps more. Study tree-7 had already found this net the one crossing
+net that T2's final route on this placement still took round the macro (2.76 times its half-perimeter). On the
+second placement the same connection (``clock_branch_818``) reads 163.3 ps on the trial route and 165.1 ps on the
+final one, and its latest register, ``u_tracker.wb_line[23]``, reads 258.9 ps on the trial route and 262.3 ps on
+the final one. So the trial route now predicts the final tree within a few picoseconds except where the final
+route still sends a clock net round a tag macro, and which net that is still depends on the placement. Keeping the
+clock nets' trial routes through the final route (routing the signal nets around them) would remove it; tree-7
+found that the router crashed when the other nets were routed incrementally around kept clock routes, and no other
+way was tried in this study.

@@ -1,0 +1,111 @@
+rel-11: release run with the tree's trial route alone; the ECO stopped on a pin without access point
+=====================================================================================================
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 36df129, in one go, 23:48:15 to 02:59:26 (exit 2, on the sign-off verdict). The flow
+is rel-9's with the two tree changes of studies tree-7 and tree-8: the global router's resistance-aware mode on the
+balance stage's trial route and the global-route stage's first route, and the trial route on the clock-tree nets
+alone. Its databases up to global routing equal trial D's on the first placement (tree-8) byte for byte at the
+tree and balance stages.
+
+Result
+------
+
+.. code-block:: text
+
+   SIGNOFF FAIL hix (not signed off): 23 passed; failed: slack, electrical; open: power, ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The ECO's router stopped on a pin without access point, its retry took out 8,890 nets and ended with 937 markers,
+and the stage kept the detailed-routed database without its repairs:
+
+.. code-block:: text
+
+   eco_before: tns max -29.82, worst slack max -25.69, worst slack min -7.39, setup SS -25.7, hold SS 9.2, setup FF 177.9, hold FF -7.4
+   eco: 985 nets rerouted
+   [ERROR DRT-1231] Pin u_tracker.replay\[92\]$_DFFE_PP_/D does not have access point
+   eco: routing attempt 1 failed: DRT-1231
+   eco: u_tracker.replay\[92\]$_DFFE_PP_/D has no access point; wires of 8890 nets on D of SDFHx1_ASAP7_75t_R taken out
+   eco: 937 routing markers after the ECO, 0 after detailed routing
+   eco: the ECO's routing leaves more markers than allowed; the detailed-routed database is kept without the ECO's repairs
+
+So sign-off read the layout before the ECO: setup -25.7 ps at SS on 3 endpoints (u_cache.forward4[10] to
+u_cache.match_ptr5[68]), hold -7.4 ps at FF on 7 (scan paths in the cache's read data), and 55 pins over the slew
+limit at SS (worst 652 ps at ``_070210_/A1``), which the ECO repairs. Every other check that ran passed, the own
+checks among them (insertion delay 274.1 ps, SLVT 5.43%: no ECO swaps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rel-9
+     - rel-11
+   * - Balance stage: delay buffers, time
+     - 1,318, 413 s
+     - 31, 55 s
+   * - Global route: setup after repair
+     - +23.4 ps
+     - +21.5 ps (trial D)
+   * - Extracted before the ECO: setup SS, hold FF
+     - -20.7, -36.3 ps
+     - -25.7, -7.4 ps
+   * - Mean clock arrival before the ECO
+     - 269.1 ps
+     - 241.2 ps
+   * - Insertion delay (own check)
+     - 314.3 ps
+     - 274.1 ps (no ECO)
+   * - Clock skew, port skew, clock-pin slew at TT (``signoff``)
+     - 61.0, 14.0, 55.95 ps
+     - 47.0, 15.1, 45.0 ps (no ECO)
+
+Cause of the stop
+-----------------
+
+The pin's net, ``u_tracker.offer_payload[92]``, was kept by the ECO. Its M2 wire ends at x = 21.09 um inside the
+D pin (x = 21.074 to 21.226 um), and the router stopped in its third pass (the log's 2nd optimization iteration).
+A first-pass tile seam lies every seven gcells (3.99 um), at 19.95 and 23.94 um, so the seam scan of flow/seams.py,
+which looked at those seams only, passed the net. 21.09 um is five gcells of 0.57 um west of 23.94 um: the wire
+ends on a seam of a pass whose tiles are shifted by whole gcells. The scan now takes every gcell line as a seam
+(commit eadc3e2); on rel-11's detailed-routed database it flags three nets, this one among them:
+
+.. code-block:: text
+
+   seams: 18581 M2 pins straddle a gcell line, 3 of them with a wire end on it
+   seams: u_tracker.request\[945\]$_DFFE_PP_/SE on fanout_233_net
+   seams: u_tracker.wb_buffer\[333\]$_DFFE_PP_/SE on fanout_615_net
+   seams: u_tracker.replay\[92\]$_DFFE_PP_/D on u_tracker.offer_payload\[92\]
+
+The retry after a stop took out the wires of the failing pin's net on every cell of its master, which left the
+ECO's router 8,890 more nets than its eight passes could clear. It now takes out the nets of the cells within
+5 um and four rows of the failing pin (flow/settings/eco.tcl), and the stage still keeps the detailed-routed
+database when the last attempt fails.
+
+Trials on rel-11's detailed-routed database
+--------------------------------------------
+
+Trial eco-6 ran the seam scan and the ECO stage of commit eadc3e2 (the gcell-line seam scan and the local retry)
+on a copy of rel-11's detailed-routed database and parasitics, on the flow's eight threads. The router passed its
+third pass and every later one without a stop, and the ECO's routing was kept (2,062 s, side by side with other
+runs):
+
+.. code-block:: text
+
+   eco-6  eco: 5 slew buffers inserted, 0 pins over the limit on a wire load
+   eco-6  [INFO RSZ-0032] Inserted 218 hold buffers.
+   eco-6  eco: 986 nets rerouted
+   eco-6  router violations after each pass: 11103 1688 1153 91 41 40 40 0
+   eco-6  eco: 0 routing markers after the ECO, 0 after detailed routing
+
+The last pass is the router's stubborn-tiles pass; it grew the process from 13.8 to 22.4 GB within about three
+minutes and then ended with 0 violations.
+
+Trial eco-7 ran the earlier seam scan with the local retry on the same copy, to see the retry path taken. The
+router stopped on the same pin in the same pass, and the retry took out 236 nets:
+
+.. code-block:: text
+
+   eco-7  [ERROR DRT-1231] Pin u_tracker.replay\[92\]$_DFFE_PP_/D does not have access point
+   eco-7  eco: routing attempt 1 failed: DRT-1231
+   eco-7  eco: u_tracker.replay\[92\]$_DFFE_PP_/D has no access point; wires of 236 nets on the cells within 5 um taken out
+
+eco-7 was stopped during its second attempt's first pass, to leave memory to eco-6's last pass, so whether the
+local retry routes clean was not seen.
