@@ -117,7 +117,7 @@ proc size_slew_drivers {passes} {
             replace_cell $cell [lindex $best 0]
             dict set sized $cell_name [lindex $best 0]
         }
-        puts "eco: slew pass $pass, [dict size $sized] drivers sized up, [sta::max_slew_violation_count] pins over the limit"
+        puts "eco: slew pass $pass, [dict size $sized] drivers sized up, [sta::max_slew_violation_count] pins over the aim"
         if {![dict size $sized]} break
     }
 }
@@ -150,10 +150,15 @@ proc buffer_slew_loads {buffer_cell} {
             -net_name eco_slew_net_$count
         incr count
     }
-    puts "eco: $count slew buffers inserted, [sta::max_slew_violation_count] pins over the limit on a wire load"
+    puts "eco: $count slew buffers inserted, [sta::max_slew_violation_count] pins over the aim on a wire load"
 }
+# The nets of resized drivers and new buffers are routed again, and the new wires can take a load back over the
+# limit: in trial eco-6 two loads of a driver that the sizing had brought under 320 ps read 325.2 and 323.5 ps on
+# the extracted final layout. The sizing and the buffers therefore aim below the limit, which is then set back.
+set_max_transition [expr {$eco_slew_limit_ps * (1.0 - $eco_slew_margin_pct / 100.0)}] [current_design]
 size_slew_drivers $eco_slew_passes
 buffer_slew_loads $eco_slew_buffer
+set_max_transition $eco_slew_limit_ps [current_design]
 
 # Hold buffers may not cost setup: in rel-5 two of them, on flop outputs ahead of their whole fanout, made 20
 # setup misses.

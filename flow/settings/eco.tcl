@@ -4,6 +4,10 @@ set eco_flavour_passes 6
 # slew: passes of driver sizing, then a buffer for the loads still over the limit
 set eco_slew_passes 2
 set eco_slew_buffer BUFx4f_ASAP7_75t_L
+# The kit's Liberty limit on slew at every corner (ps), and the margin below it at which the ECO's sizing and
+# buffers aim, in percent of the limit
+set eco_slew_limit_ps 320
+set eco_slew_margin_pct 10
 # The ECO's router ends with the pass that its log numbers 8. Once the markers stop falling from one pass to the
 # next, the router turns to its stubborn-tiles pass, which grew past 30 GB within five minutes and was
 # killed by the system, in trial eco-2 (63 markers after passes 10 and 11) and in run rel-5 (74 after passes 9 and
