@@ -620,6 +620,8 @@ The tree as built has a ``BUFx12f`` root, the unit gates in a row below it, two 
 
 The clock nets that cross a tag macro remain the tree's weak point. Such a net is routed round the macro and arrives late, and the detours of the balance stage's trial route change from one tree to the next and differ from those of the final route (run record tree-6), so the balance cannot pad towards them. In run rel-9 the trial route put the latest clusters east of way 1's tag macro, but after detailed routing the port registers lay within 15.0 ps of the mean arrival and port skew passed (see Timing results). A tree whose final route takes the clock of the AXI slices round a tag macro can again miss port skew and the AXI budgets, as runs rel-6 and rel-7 did. Run rep-1 ran the release flow on a second placement (a density of 0.71 in place of 0.72): its trial route put the latest clusters 37 ps after 90% of the registers, the balance lifted the mean arrival to 317.3 ps, and on the extracted parasitics before the ECO the AXI slices lay 45.6 ps after the mean. Its routed layout had 354.2 ps of insertion delay and 47.2 ps of port skew, both just over their limits, so the tree's figures do not yet repeat from one placement to the next (run record rep-1).
 
+Two changes after release 1.0 address this (run records tree-7 and tree-8). The global router's resistance-aware mode, which routes clock nets ahead of the other nets, is used on the balance stage's trial route and on the global-route stage's first route, and the trial route routes the clock-tree nets alone, so that the signal nets' congestion no longer sets the balance's target. On the two placements the balance then adds 31 and 27 delay buffers (rel-9 1,318, rep-1 2,395), the mean arrivals at global route lie 1.9 ps apart (246.7 and 248.6 ps), and the extracted insertion delays are 274.1 ps (run rel-11, before its ECO) and 262.3 ps (run rep-2), 11.8 ps apart against 39.9 ps. The rest of the spread comes from one clock net, ``clock_branch_850`` on the first placement, which the final route still takes round way 1's tag macro: it costs 21 ps more than on the trial route and carries 83 ps of slew at its far load (run record tree-8). Closure asks for 10 ps.
+
 Gated share and idle power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -27,13 +27,18 @@ Open
      - With the locked limits' macro figures of 0.7, -2.0 and -1.8 mW the command stops both checks ("fakeram7_256x34 must be a macro of the layout, with a power above zero"), in runs ir-2 to ir-4 and rel-9. The own IR and idle-power checks stand in.
    * - Repeatability of the clock tree
      - On a second placement, insertion delay 354.2 ps (limit 350 ps) and port skew 47.2 ps (limit 47.15 ps), against 314.3 and 14.0 ps in rel-9
-     - Clock nets that cross a tag macro are routed round it, and which of them the router takes round changes from one route to the next (run rep-1, records tree-6 and tree-7). In study tree-7 the router's resistance-aware mode took the detours away and brought the two placements' insertion delays to 273.9 and 296.1 ps, and it is not yet in the flow.
+     - Clock nets that cross a tag macro are routed round it, and which of them the router takes round changes from one route to the next (run rep-1, records tree-6 and tree-7). The flow changes made on main after this release (below) bring the spread to 11.6 ps.
    * - Mover error recovery
      - requests parked on the failed bucket are dropped
      - Recovery is by ``rst_n``; a retry by ``MOVER_RUN`` is not implemented (Rawhide-HIX interface, AXI4 memory port).
    * - Canyon contents
      - 172 to 191 of each way's 512 read, write-data and transfer flops inside the canyon
      - Placement does not hold them there. The canyons are 42.3% and 45.8% full and timing closes (plan, Floorplan).
+
+After release 1.0
+-----------------
+
+Main carries four flow changes after this release, which no whole ``make signoff`` has run with yet (README, Status): the resistance-aware global route (study tree-7), the balance stage's trial route on the clock-tree nets alone (study tree-8), the ECO's seam scan on every gcell line with a local retry after a pin without access point (run rel-11), and the ECO's slew repair aimed 10% below the limit (trial eco-6). Run rel-11, the whole run at the second of these commits, gave SIGNOFF FAIL because its ECO stopped and was refused; the last two changes are the fix, tried on its detailed-routed database (trials eco-6 and eco-8). The next release is made by a whole ``make signoff`` of main.
 
 Hand-off files
 --------------
