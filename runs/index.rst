@@ -486,10 +486,11 @@ reached the stage that measures them. The record named in the last column gives 
      - not kept
      - :doc:`tree-8`
    * - eco-6
-     - the seam scan and ECO stage of eadc3e2 on a copy of rel-11's detailed-routed database
-     - not timed after the ECO
-     - not timed
-     - not timed
+     - the seam scan and ECO stage of eadc3e2 on a copy of rel-11's detailed-routed database, then the final stage
+       and ``signoff`` slack, clocks, routing and electrical (failed: 2 pins at 325.2 and 323.5 ps over the slew limit)
+     - +5.7 (slack check)
+     - not measured
+     - +9.9 (FF, slack check)
      - not routed again
      - 0 router markers after the ECO (218 hold buffers, 986 nets rerouted)
      - not kept
@@ -502,6 +503,38 @@ reached the stage that measures them. The record named in the last column gives 
      - not timed
      - not routed again
      - stopped on DRT-1231 at the same pin; the retry took out 236 nets
+     - not kept
+     - not kept
+     - :doc:`rel-11`
+   * - rel-12
+     - make signoff SIGNOFF_ARGS=--record at eadc3e2 from a clean checkout, stopped during detailed routing once
+       eco-6 had shown its slew miss; stage logs through global routing equal rel-11's
+     - +21.5 at global route
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not kept
+     - not kept
+     - :doc:`rel-11`
+   * - eco-8
+     - seam scan, ECO, final stage and whole ``signoff`` of c12287f on a copy of rel-11's stage databases
+     - +5.1 (sign-off)
+     - 0
+     - +9.8 (sign-off, FF)
+     - not routed again
+     - 0 router markers after the ECO (218 hold buffers)
+     - not kept
+     - 68,183 placed
+     - :doc:`rel-11`
+   * - eco-8b
+     - the same on rep-2's detailed-routed database (second placement), ``signoff`` slack, clocks, routing and
+       electrical
+     - +4.9 (slack check)
+     - 0
+     - +7.2 (FF, slack check)
+     - not routed again
+     - 0 router markers after the ECO (79 hold buffers)
      - not kept
      - not kept
      - :doc:`rel-11`

@@ -109,3 +109,91 @@ router stopped on the same pin in the same pass, and the retry took out 236 nets
 
 eco-7 was stopped during its second attempt's first pass, to leave memory to eco-6's last pass, so whether the
 local retry routes clean was not seen.
+
+The seam scan cleared the stop, but ``signoff run --only slack,clocks,routing,electrical`` on eco-6's final layout
+(the final stage, the GDS and the extraction of the flow, own output folder) failed electrical on two loads of one
+driver, ``place9102`` (``BUFx3``), which the ECO had sized up from ``BUFx2`` and whose net it routed again:
+
+.. code-block:: text
+
+   eco-6  FAIL  electrical   11 of 13 items passed, 238 s
+   eco-6          fail slew/func/SS: 2 pins over; worst _105412_/A 0.3252 ns (at most 0.32), _105812_/A 0.3235 ns (at most 0.32)
+   eco-6  PASS  slack        39 of 39 items passed, 239 s
+   eco-6  PASS  routing      6 of 6 items passed, 570 s
+   eco-6  PASS  clocks       16 of 16 items passed, 828 s
+
+Before the ECO both loads read 367 ps; the sizing brought them under the limit on the ECO's own reading, and the
+new route of the net took them back over it. The ECO's sizing and slew buffers now aim at 288 ps, 10% under the
+320 ps limit, and the limit is set back before the hold repair (commit c12287f).
+
+Trial eco-8: the fix on both placements
+---------------------------------------
+
+Trial eco-8 ran the seam scan, the ECO, the final stage, the GDS and the final extraction of commit c12287f on a
+copy of rel-11's stage databases, and then the whole ``signoff`` run in its own output folder.
+Trial eco-8b did the same on rep-2's detailed-routed database (the second placement), with ``signoff run --only
+slack,clocks,routing,electrical``. The two ran side by side on eight threads each. The commits after 36df129
+change only the ECO stage, so a whole run of c12287f should reach the same detailed-routed database: run rel-12, a
+whole ``make signoff`` of eadc3e2 started at 02:36, wrote the same stage logs as rel-11 through global routing
+(the same 31 delay buffers, +21.5 ps after the repair, the same mean arrival of 246.7 ps), though its global-route
+database differs from rel-11's in its bytes; it was stopped during detailed routing once eco-6 had shown the slew
+miss.
+
+.. code-block:: text
+
+   eco-8   eco: slew pass 1, 19 drivers sized up, 53 pins over the aim
+   eco-8   eco: slew pass 2, 11 drivers sized up, 49 pins over the aim
+   eco-8   eco: 11 slew buffers inserted, 0 pins over the aim on a wire load
+   eco-8   [INFO RSZ-0032] Inserted 218 hold buffers.
+   eco-8   eco: 1013 nets rerouted
+   eco-8   eco: 0 routing markers after the ECO, 0 after detailed routing
+   eco-8   insertion_delay: build/e3/final.odb, 11992 clk sinks (7 macro clock pins) behind 2324 tree buffers and inverters, worst 273.9 ps at u_cache.read_data\[632\]$_DFFE_PP_/CLK, worst macro 242.3 ps at u_mover.u_queue.u_ram/clk
+   eco-8   FAIL  record       25 of 26 items passed, 0 s
+   eco-8           fail wire_length_um: 7.4713e+05, recorded as 7.6439e+05 (within 1.53e+04)
+   eco-8   SIGNOFF FAIL hix (not signed off): 25 passed; failed: record; open: power, ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   eco-8b  eco: 11 slew buffers inserted, 9 pins over the aim on a wire load
+   eco-8b  [INFO RSZ-0032] Inserted 79 hold buffers.
+   eco-8b  eco: 0 routing markers after the ECO, 0 after detailed routing
+   eco-8b  insertion_delay: build/e3b/final.odb, 11992 clk sinks (7 macro clock pins) behind 1942 tree buffers and inverters, worst 262.3 ps at u_tracker.wb_line\[23\]$_SDFFE_PN0P_/CLK, worst macro 243.3 ps at u_mover.u_queue.u_ram/clk
+   eco-8b  PASS  electrical, slack, routing, clocks; setup_slack_ns=0.004919 hold_slack_ns=0.007183
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``signoff`` unless stated)
+     - rel-9 (release 1.0)
+     - eco-8 (first placement)
+     - eco-8b (second placement)
+   * - Setup at SS, hold at FF
+     - +5.0, +9.6 ps
+     - +5.1, +9.8 ps
+     - +4.9, +7.2 ps
+   * - Port skew, clock skew
+     - 14.0, 61.0 ps
+     - 15.1, 46.8 ps
+     - 12.7, 32.6 ps
+   * - Clock-pin slew at TT
+     - 55.95 ps
+     - 45.1 ps
+     - 56.2 ps
+   * - Insertion delay (own check)
+     - 314.3 ps
+     - 273.9 ps
+     - 262.3 ps
+   * - ECO hold buffers
+     - 691
+     - 218
+     - 79
+   * - Wire length
+     - 764,390 um
+     - 747,126 um
+     - 766,714 um
+
+The record check compares the run's figures with runs/signoff.csv, which holds rel-9's, and fails on the wire
+length, 17,264 um (2.3%) under the recorded one; the release run of these changes records its own figures. Every
+other check of ``signoff`` passed on eco-8's layout but power and IR, which stop on the tool item. The project's own
+checks were not run on either trial layout, and neither trial is a whole ``make signoff`` from a clean checkout.
+
+.. image:: eco-8_final.png
+   :width: 360
+   :alt: Routed layout of trial eco-8
