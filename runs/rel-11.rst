@@ -191,8 +191,26 @@ miss.
 
 The record check compares the run's figures with runs/signoff.csv, which holds rel-9's, and fails on the wire
 length, 17,264 um (2.3%) under the recorded one; the release run of these changes records its own figures. Every
-other check of ``signoff`` passed on eco-8's layout but power and IR, which stop on the tool item. The project's own
-checks were not run on either trial layout, and neither trial is a whole ``make signoff`` from a clean checkout.
+other check of ``signoff`` passed on eco-8's layout but power and IR, which stop on the tool item. ``make
+own-checks`` on eco-8's layout passed every own check:
+
+.. code-block:: text
+
+   eco-8  FIGURE slvt_share_pct 5.44
+   eco-8  FIGURE utilization_pct 51.84
+   eco-8  FIGURE insertion_delay_ps 273.9
+   eco-8  FIGURE gated_share_pct 99.19
+   eco-8  FIGURE load_cell_power_mw 21.300
+   eco-8  FIGURE idle_cell_power_mw 1.198
+   eco-8  FIGURE idle_power_pct 5.62
+   eco-8  FIGURE ir_drop_VDD_pct 2.48
+   eco-8  FIGURE ir_drop_VSS_pct 2.58
+   eco-8  FIGURE shapes_above_m7 0
+   eco-8  FIGURE track_share_M5_pct 24.6
+   eco-8  FIGURE scan_shift_errors 0
+   eco-8  own checks passed
+
+They were not run on eco-8b's layout, and neither trial is a whole ``make signoff`` from a clean checkout.
 
 .. image:: eco-8_final.png
    :width: 360
