@@ -251,7 +251,7 @@ while {[catch {detailed_route -output_drc $build_dir/eco.drc.rpt -droute_end_ite
         foreach other [$block getInsts] {
             set near [$other getBBox]
             if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
-                [$near yMax] < [$box yMin] - $eco_retry_rows * [$box dy] || [$near yMin] > [$box yMax] + $eco_retry_rows * [$box dy]} continue
+                [$near yMax] < [$box yMin] - $eco_retry_rows * [$box getDY] || [$near yMin] > [$box yMax] + $eco_retry_rows * [$box getDY]} continue
             foreach iterm [$other getITerms] {
                 set net [$iterm getNet]
                 if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
