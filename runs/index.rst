@@ -538,6 +538,27 @@ reached the stage that measures them. The record named in the last column gives 
      - not kept
      - not kept
      - :doc:`rel-11`
+   * - eco-9
+     - c12287f's ECO on a copy of rel-11's detailed-routed database with rel-11's first-pass seam list, to force
+       the retry
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - stopped on DRT-1231; the retry failed on a Tcl error (fixed in c1f6f36)
+     - not kept
+     - not kept
+     - :doc:`rel-11`
+   * - eco-9b
+     - the same with c1f6f36's ECO
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not finished: stopped with the session in its first attempt
+     - not kept
+     - not kept
+     - :doc:`rel-11`
 
 Sign-off trials
 ---------------

@@ -110,6 +110,21 @@ router stopped on the same pin in the same pass, and the retry took out 236 nets
 eco-7 was stopped during its second attempt's first pass, to leave memory to eco-6's last pass, so whether the
 local retry routes clean was not seen.
 
+Trial eco-9 ran the ECO of commit c12287f on the same copy with rel-11's first-pass seam list, to force the stop
+and take the committed retry. The retry itself failed, so a stop would have failed the ECO stage and the run:
+
+.. code-block:: text
+
+   eco-9  [ERROR DRT-1231] Pin u_tracker.replay\[92\]$_DFFE_PP_/D does not have access point
+   eco-9  eco: routing attempt 1 failed: DRT-1231
+   eco-9  Error: eco.tcl, 265 Invalid method. Must be one of: configure cget -acquire -disown -delete xMin yMin xMax yMax ...
+
+eco-7's script had the row height as a number; the committed one asked the cell's box for ``dy``, which an odb box
+does not have. Commit c1f6f36 asks for ``getDY``. The retry block of that commit, run alone on rel-11's
+detailed-routed database for the same pin, took out 245 nets and ended without error. Trial eco-9b, the ECO of c1f6f36
+run the same way, was still in its first attempt's second pass when this record was written and stops with the
+session, so the retried route has not been seen to end.
+
 The seam scan cleared the stop, but ``signoff run --only slack,clocks,routing,electrical`` on eco-6's final layout
 (the final stage, the GDS and the extraction of the flow, own output folder) failed electrical on two loads of one
 driver, ``place9102`` (``BUFx3``), which the ECO had sized up from ``BUFx2`` and whose net it routed again:
