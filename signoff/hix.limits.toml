@@ -10,14 +10,13 @@ top_layer = "M7"               # seven-layer stack
 top_supply_layer = "M7"
 
 [power]
-corner = "SS"                  # targets are at the slow corner
-# Each macro is analysed at its full-load power: 256x256 4.0 mW, 256x34 1.0 mW, 256x64 1.2 mW.
-# signoff adds macro_mw to the power that the macro's own Liberty gives from the workload, which
-# was 3.30 to 3.47, 3.01 to 3.02 and 3.00 mW in run rel-4 (mostly clock-pin internal power), so
-# these settings are the difference, rounded to leave each macro at or just above its figure.
+corner = "SS"
+# Each macro is analysed at its full-load power or above: 256x256 4.0 mW, 256x34 1.0 mW, 256x64 1.2 mW.
+# signoff adds macro_mw to the power that the macro's own Liberty gives from the workload and accepts only
+# a figure above zero. The 256x256 Liberty gave 3.30 to 3.47 mW in run rel-4, so 0.7 mW brings it to its
+# figure. The 256x34 and 256x64 Liberty gave 3.0 mW each, above their figures, so they take no addition and
+# are analysed about 5.8 mW high in all.
 macro_mw.fakeram7_256x256 = 0.7
-macro_mw.fakeram7_256x34 = -2.0
-macro_mw.fakeram_256x64 = -1.8
 
 [[timing.clock]]
 name = "clk"
