@@ -25,7 +25,8 @@ set columns [sites $width]
 set rows [sites $height]
 
 # core grid
-# Each bump column gets a bundle of VDD and VSS pairs centred on it, with every strap centre on an M7 track.
+# Each bump column gets a bundle of M7 straps centred on it, with every strap centre on an M7 track; the net of
+# the column's middle-row bump takes the share of the straps that the settings give, spread evenly over the bundle.
 # The M6 to M7 cuts are spread to 80 nm because the stock array breaks the V6 spacing rule.
 define_pdn_grid -name core -voltage_domains CORE -pins $top_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
@@ -37,13 +38,25 @@ foreach layer {M5 M6} {
 }
 lassign [track_grid M7] m7_origin m7_pitch
 set core_x [microns [[$block getCoreArea] xMin]]
-set pair_half [expr {($bump_strap_width + $bump_strap_gap) / 2}]
-foreach column $columns {
-    set first [expr {$column - ($bump_pairs - 1) * $bump_pair_pitch / 2 - $pair_half}]
-    set first [expr {$m7_origin + round(($first - $m7_origin) / $m7_pitch) * $m7_pitch}]
-    add_pdn_stripe -grid core -layer M7 -width $bump_strap_width -spacing $bump_strap_gap -pitch $bump_pair_pitch \
-        -offset [expr {$first - $bump_strap_width / 2 - $core_x}] -number_of_straps $bump_pairs -starts_with POWER \
-        -extend_to_boundary
+if {[llength $bump_bundles] != [llength $columns]} {
+    error "pdn: [llength $bump_bundles] M7 bundles in the settings for [llength $columns] bump columns"
+}
+set bundle_straps {}
+for {set i 0} {$i < [llength $columns]} {incr i} {
+    set column [lindex $columns $i]
+    lassign [lindex $bump_bundles $i] count major pitch
+    set middle_net [expr {($i + 1) % 2 ? "VSS" : "VDD"}]
+    set end_net [expr {$middle_net eq "VSS" ? "VDD" : "VSS"}]
+    set minor [expr {$count - $major}]
+    for {set k 0} {$k < $count} {incr k} {
+        set net [expr {(($k + 1) * $minor) / $count > ($k * $minor) / $count ? $end_net : $middle_net}]
+        set centre [expr {$column + ($k - ($count - 1) / 2.0) * $pitch}]
+        set centre [expr {$m7_origin + round(($centre - $m7_origin) / $m7_pitch) * $m7_pitch}]
+        if {abs($centre - $column) > $bump_pad / 2} { error "pdn: M7 strap at $centre um lies outside the pad at $column um" }
+        dict incr bundle_straps "$i $net"
+        add_pdn_stripe -grid core -layer M7 -nets $net -width $bump_strap_width -pitch [expr {2 * $pitch}] \
+            -offset [expr {$centre - $core_x}] -number_of_straps 1 -extend_to_boundary
+    }
 }
 add_pdn_connect -grid core -layers {M1 M2}
 # The rail stacks are split into single cuts at every other M3 track, so that their M3 pads sit on the track grid
@@ -60,6 +73,21 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 foreach net {VDD VSS} { check_power_grid -net $net }
+
+# M7 straps on the M7 track grid
+# With one net, add_pdn_stripe takes the offset to the strap's centre.
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridPatternX 0] m7_grid_origin m7_count m7_grid_pitch
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M7"} continue
+            set off_track [expr {(([$shape xMin] + [$shape xMax]) / 2 - $m7_grid_origin) % $m7_grid_pitch}]
+            if {$off_track} {
+                error "pdn: $net M7 strap at x = [microns [$shape xMin]] um is centred $off_track nm off the M7 tracks"
+            }
+        }
+    }
+}
 
 # straps on the M3 track grid
 lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M3]] getGridPatternX 0] m3_origin m3_count m3_pitch
@@ -124,7 +152,8 @@ for {set i 0} {$i < [llength $columns]} {incr i} {
             dict lappend sources $net [format {["M7", %.3f, %.3f]} $centre [lindex $rows $j]]
             incr found
         }
-        if {$found != $bump_pairs} { error "pdn: $found $net straps under the bump at ($column, [lindex $rows $j])" }
+        set wanted [dict get $bundle_straps "$i $net"]
+        if {$found != $wanted} { error "pdn: $found $net straps under the bump at ($column, [lindex $rows $j]), not $wanted" }
     }
 }
 set feed [open $build_dir/power_sources.toml w]

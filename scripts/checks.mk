@@ -17,7 +17,7 @@ POWER_SPEF ?= $(call spef_of,$(LATEST_DATABASE))
 FINAL_GDS ?= $(STAGES)/final.gds
 
 OWN_CHECKS := four_state four_state-netlist slvt_share utilization insertion_delay gated_share idle_power ir_drop \
-    no_shape_above_m7 track_share scan_shift
+    feed_points no_shape_above_m7 track_share scan_shift
 
 include tests/cases/utilization_synth_netlist.mk
 include tests/cases/idle_power_busy_window.mk
@@ -114,6 +114,16 @@ check-ir_drop:
 
 check-ir_drop-bad:
 	$(call expect_failure,ir_drop,drop .* over the limit,env $(IR_DROP_INPUTS) SOURCES=tests/cases/ir_drop_one_bump.toml REPORT_DIR=$(SCRIPTS_BUILD)/ir_drop-bad $(CHECK_OPENROAD) scripts/ir_drop.tcl)
+
+# feed points of the sign-off configuration
+# The bad input is the grid's own list with one VSS point moved by one M7 track.
+check-feed_points:
+	$(call verdict,feed_points,python3 scripts/feed_points.py signoff/hix.toml $(FEED_POINTS))
+
+check-feed_points-bad:
+	@mkdir -p $(SCRIPTS_BUILD)
+	python3 tests/cases/feed_points_moved.py $(FEED_POINTS) $(SCRIPTS_BUILD)/feed_points-moved.toml
+	$(call expect_failure,feed_points,feed points differ,python3 scripts/feed_points.py signoff/hix.toml $(SCRIPTS_BUILD)/feed_points-moved.toml)
 
 # layers above M7
 check-no_shape_above_m7:

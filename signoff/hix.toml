@@ -127,5 +127,5 @@ to_ns = "load_end_ns"
 
 # bump feed points: the M7 straps under each 60 um bump site, as flow/pdn.tcl writes them to
 # build/hix/power_sources.toml
-sources.VDD = [["M7", 23.360, 25.860], ["M7", 25.088, 25.860], ["M7", 26.816, 25.860], ["M7", 28.544, 25.860], ["M7", 30.272, 25.860], ["M7", 32.000, 25.860], ["M7", 33.728, 25.860], ["M7", 35.456, 25.860], ["M7", 23.360, 145.860], ["M7", 25.088, 145.860], ["M7", 26.816, 145.860], ["M7", 28.544, 145.860], ["M7", 30.272, 145.860], ["M7", 32.000, 145.860], ["M7", 33.728, 145.860], ["M7", 35.456, 145.860], ["M7", 83.328, 85.860], ["M7", 85.056, 85.860], ["M7", 86.784, 85.860], ["M7", 88.512, 85.860], ["M7", 90.240, 85.860], ["M7", 91.968, 85.860], ["M7", 93.696, 85.860], ["M7", 95.424, 85.860], ["M7", 143.360, 25.860], ["M7", 145.088, 25.860], ["M7", 146.816, 25.860], ["M7", 148.544, 25.860], ["M7", 150.272, 25.860], ["M7", 152.000, 25.860], ["M7", 153.728, 25.860], ["M7", 155.456, 25.860], ["M7", 143.360, 145.860], ["M7", 145.088, 145.860], ["M7", 146.816, 145.860], ["M7", 148.544, 145.860], ["M7", 150.272, 145.860], ["M7", 152.000, 145.860], ["M7", 153.728, 145.860], ["M7", 155.456, 145.860]]
-sources.VSS = [["M7", 24.064, 85.860], ["M7", 25.792, 85.860], ["M7", 27.520, 85.860], ["M7", 29.248, 85.860], ["M7", 30.976, 85.860], ["M7", 32.704, 85.860], ["M7", 34.432, 85.860], ["M7", 36.160, 85.860], ["M7", 84.032, 25.860], ["M7", 85.760, 25.860], ["M7", 87.488, 25.860], ["M7", 89.216, 25.860], ["M7", 90.944, 25.860], ["M7", 92.672, 25.860], ["M7", 94.400, 25.860], ["M7", 96.128, 25.860], ["M7", 84.032, 145.860], ["M7", 85.760, 145.860], ["M7", 87.488, 145.860], ["M7", 89.216, 145.860], ["M7", 90.944, 145.860], ["M7", 92.672, 145.860], ["M7", 94.400, 145.860], ["M7", 96.128, 145.860], ["M7", 144.064, 85.860], ["M7", 145.792, 85.860], ["M7", 147.520, 85.860], ["M7", 149.248, 85.860], ["M7", 150.976, 85.860], ["M7", 152.704, 85.860], ["M7", 154.432, 85.860], ["M7", 156.160, 85.860]]
+sources.VDD = [["M7", 25.040, 25.860], ["M7", 26.576, 25.860], ["M7", 28.112, 25.860], ["M7", 29.648, 25.860], ["M7", 31.952, 25.860], ["M7", 33.488, 25.860], ["M7", 35.024, 25.860], ["M7", 36.560, 25.860], ["M7", 25.040, 145.860], ["M7", 26.576, 145.860], ["M7", 28.112, 145.860], ["M7", 29.648, 145.860], ["M7", 31.952, 145.860], ["M7", 33.488, 145.860], ["M7", 35.024, 145.860], ["M7", 36.560, 145.860], ["M7", 82.704, 85.860], ["M7", 83.472, 85.860], ["M7", 85.008, 85.860], ["M7", 86.544, 85.860], ["M7", 87.312, 85.860], ["M7", 88.848, 85.860], ["M7", 90.384, 85.860], ["M7", 91.152, 85.860], ["M7", 92.688, 85.860], ["M7", 94.224, 85.860], ["M7", 94.992, 85.860], ["M7", 96.528, 85.860], ["M7", 144.400, 25.860], ["M7", 147.216, 25.860], ["M7", 150.032, 25.860], ["M7", 152.848, 25.860], ["M7", 155.664, 25.860], ["M7", 157.776, 25.860], ["M7", 144.400, 145.860], ["M7", 147.216, 145.860], ["M7", 150.032, 145.860], ["M7", 152.848, 145.860], ["M7", 155.664, 145.860], ["M7", 157.776, 145.860]]
+sources.VSS = [["M7", 23.504, 85.860], ["M7", 24.272, 85.860], ["M7", 25.808, 85.860], ["M7", 27.344, 85.860], ["M7", 28.880, 85.860], ["M7", 30.416, 85.860], ["M7", 31.184, 85.860], ["M7", 32.720, 85.860], ["M7", 34.256, 85.860], ["M7", 35.792, 85.860], ["M7", 84.240, 25.860], ["M7", 85.776, 25.860], ["M7", 88.080, 25.860], ["M7", 89.616, 25.860], ["M7", 91.920, 25.860], ["M7", 93.456, 25.860], ["M7", 95.760, 25.860], ["M7", 97.296, 25.860], ["M7", 84.240, 145.860], ["M7", 85.776, 145.860], ["M7", 88.080, 145.860], ["M7", 89.616, 145.860], ["M7", 91.920, 145.860], ["M7", 93.456, 145.860], ["M7", 95.760, 145.860], ["M7", 97.296, 145.860], ["M7", 142.288, 85.860], ["M7", 142.992, 85.860], ["M7", 143.696, 85.860], ["M7", 145.104, 85.860], ["M7", 145.808, 85.860], ["M7", 146.512, 85.860], ["M7", 147.920, 85.860], ["M7", 148.624, 85.860], ["M7", 149.328, 85.860], ["M7", 150.736, 85.860], ["M7", 151.440, 85.860], ["M7", 152.144, 85.860], ["M7", 153.552, 85.860], ["M7", 154.256, 85.860], ["M7", 154.960, 85.860], ["M7", 156.368, 85.860], ["M7", 157.072, 85.860]]
