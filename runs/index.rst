@@ -651,3 +651,13 @@ These runs read an existing layout again, with other settings or limits, and cha
      - ``signoff`` 1.6d, power and IR checks alone, tried again: both stop with the same message (245 s), so both
        stay pending as tool items
      - :doc:`ir-2`
+   * - ir-5
+     - rel-14
+     - ``signoff`` 1.6d, power and IR checks alone with the corrected macro setting: power passes (47.485 mW), VDD
+       2.83% (17.8 mV), VSS 3.51% (22.1 mV at the east edge of the move-queue macro, over the 3% limit)
+     - :doc:`ir-5`
+   * - ir-6
+     - rel-14, grid rebuilt per trial
+     - the command's IR scripts on rebuilt grids: M7 bundles with most straps on each column's middle-row net
+       (18/10, 20/12, 23/17) give VSS 17.5 mV and VDD 16.8 mV at M7 share 23.9%; taken into the flow
+     - :doc:`ir-5`
