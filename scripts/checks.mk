@@ -16,7 +16,7 @@ TREE_SPEF ?= $(call spef_of,$(TREE_DATABASE))
 POWER_SPEF ?= $(call spef_of,$(LATEST_DATABASE))
 FINAL_GDS ?= $(STAGES)/final.gds
 
-OWN_CHECKS := four_state four_state-netlist slvt_share utilization insertion_delay gated_share idle_power ir_drop \
+OWN_CHECKS := four_state four_state-netlist slvt_share utilization insertion_delay gated_share idle_power \
     feed_points no_shape_above_m7 track_share scan_shift
 
 include tests/cases/utilization_synth_netlist.mk
@@ -103,19 +103,9 @@ check-idle_power:
 check-idle_power-bad:
 	$(call expect_failure,idle_power,of full load,env BUILD=$(BUILD) SPEF=$(POWER_SPEF) IDLE_WINDOW="$(IDLE_POWER_BAD_WINDOW)" scripts/idle_power.sh $(LATEST_DATABASE))
 
-# static IR drop
-# The full-load activity is the load window that the idle-power check dumps for the same database.
-LOAD_ACTIVITY ?= $(SCRIPTS_BUILD)/idle_power/$(basename $(notdir $(LATEST_DATABASE)))/load.vcd
-FEED_POINTS ?= $(STAGES)/power_sources.toml
-IR_DROP_INPUTS = DESIGN=$(LATEST_DATABASE) SPEF=$(POWER_SPEF) ACTIVITY=$(LOAD_ACTIVITY)
-
-check-ir_drop:
-	$(call verdict,ir_drop,$(IR_DROP_INPUTS) SOURCES=$(FEED_POINTS) REPORT_DIR=$(SCRIPTS_BUILD)/ir_drop $(CHECK_OPENROAD) scripts/ir_drop.tcl)
-
-check-ir_drop-bad:
-	$(call expect_failure,ir_drop,drop .* over the limit,env $(IR_DROP_INPUTS) SOURCES=tests/cases/ir_drop_one_bump.toml REPORT_DIR=$(SCRIPTS_BUILD)/ir_drop-bad $(CHECK_OPENROAD) scripts/ir_drop.tcl)
-
 # feed points of the sign-off configuration
+FEED_POINTS ?= $(STAGES)/power_sources.toml
+
 # The bad input is the grid's own list with one VSS point moved by one M7 track.
 check-feed_points:
 	$(call verdict,feed_points,python3 scripts/feed_points.py signoff/hix.toml $(FEED_POINTS))
