@@ -78,7 +78,7 @@ Bench runs are named by their plusargs ("bench run test=...") and cases by what 
      - With bump rows at y = 30 + 60j the third row falls outside a 145 um outline, the north band is fed by one VDD bump, and static drop reaches 3% at about 11.5 mW of cell power.
      - Serious
      - Bump grid centred on the outline, with the outermost sites at most 30 um from each edge.
-     - Power-grid trial run pdn-1 and the grid track-share check. The ``signoff`` IR check stops on the locked macro setting (runs ir-2 to ir-4 and rel-9). The project's IR check read 2.60% on VDD and 2.70% on VSS on run rel-9.
+     - Power-grid trial run pdn-1 and the grid track-share check. With the corrected macro power of the locked limits, the ``signoff`` IR check read 3.51% on VSS on release 1.1's grid (run ir-5); the M7 bundles were then weighted to the net of each column's middle-row bump (run ir-6), and release 1.2 reads 2.60% on VDD and 2.78% on VSS (run rel-16).
    * - DR-14
      - A deleted slot holds ``{0, 0}`` and matches a lookup whose remainder is 0, which returns HIT with pointer 0.
      - Minor

@@ -650,19 +650,19 @@ The gated share is counted on the final netlist by the gated-share script, and t
 Power grid
 ----------
 
-M1 and M2 follow the standard-cell rails. M5 and M7 carry vertical straps and M6 horizontal straps, in VDD and VSS pairs. Over the macros the M5 straps join the macros' M4 rails. The grid may take at most 25% of the tracks on each of M4 to M7, and the grid track-share script measures it on the routed design.
+M1 and M2 follow the standard-cell rails. M5 carries vertical straps and M6 horizontal straps, in VDD and VSS pairs, and M7 carries bundles of vertical VDD and VSS straps at the bump columns. Over the macros the M5 straps join the macros' M4 rails. The grid may take at most 25% of the tracks on each of M4 to M7, and the grid track-share script measures it on the routed design.
 
 Grid as built
 ~~~~~~~~~~~~~
 
-A track counts as taken wherever a minimum-width wire on it would break the spacing to a supply wire or via. The M5 straps are centred on M3 tracks, because the stacks from the rails up to M5 place one cut and one M3 pad on every other M3 track. The shares below are measured on the final layout of run rel-9 by the grid track-share check (``make check-track_share``), over every track pattern of a layer. M2 has one pattern for each of the seven tracks of a row, and only the track on the row edge meets a rail. M2 rails stop at the macros, so the share is about half of one track in seven.
+A track counts as taken wherever a minimum-width wire on it would break the spacing to a supply wire or via. The M5 straps are centred on M3 tracks, because the stacks from the rails up to M5 place one cut and one M3 pad on every other M3 track. The shares below are measured on the final layout of run rel-15 by the grid track-share check (``make check-track_share``), over every track pattern of a layer. M2 has one pattern for each of the seven tracks of a row, and only the track on the row edge meets a rail. M2 rails stop at the macros, so the share is about half of one track in seven.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
      - Supply shapes
-     - Track share (run rel-9)
+     - Track share (run rel-15)
    * - M1
      - Standard-cell rails, 0.018 um wide
      - 3.4% (no limit)
@@ -682,8 +682,8 @@ A track counts as taken wherever a minimum-width wire on it would break the spac
      - VDD and VSS pairs, 0.544 um wide and 0.072 um apart, every 5.504 um
      - 22.6%
    * - M7 (vertical)
-     - Eight VDD and VSS pairs at each bump column, 0.544 um wide with 0.160 um gaps, every 1.728 um
-     - 18.8%
+     - Bundles of 18, 20 and 23 straps at the bump columns, 0.544 um wide, every 0.768, 0.768 and 0.704 um
+     - 23.8%
 
 The M5 and M6 pairs are sized to sit just under the limit, and M5 is the fullest layer at 0.4 points below it.
 
@@ -692,7 +692,7 @@ Bump sites and feed points
 
 The chip's bumps land on the block's M7 straps on a 60 um grid centred on the outline. For an outline of W x H the grid has ceil(W / 60) columns and ceil(H / 60) rows, centred, so that the outermost sites are at most 30 um from the edges. For the 180 x 171.72 um outline the columns are at x = 30, 90 and 150 um and the rows at y = 25.86, 85.86 and 145.86 um. Note that a width just over 180 um needs a fourth column.
 
-Columns and rows are numbered from 0 at the west and the south. A site is VDD where its column and row numbers add to an even number and VSS where they add to an odd one, which gives five VDD and four VSS sites on the 3 x 3 grid. At each site column M7 carries a bundle of eight VDD and VSS strap pairs, 0.544 um wide, so that a bump pad of about 16 um lands on eight straps of its net. Each site feeds the eight straps of its net at the height of the site, which gives 72 feed points in all. They are written by flow/pdn.tcl and listed in the sign-off configuration. A single strap pair with one feed point a site was tried first, and the static analysis of OpenROAD with the kit resistances gave 7.0% on VDD and 11.5% on VSS on that grid (run pdn-1). The pad width of 16 um is an assumption of the block, to be confirmed by the chip's bump plan. Rows y = 25.86 and 85.86 um lie over the macro row, which carries most of the macro current.
+Columns and rows are numbered from 0 at the west and the south. A site is VDD where its column and row numbers add to an even number and VSS where they add to an odd one, which gives five VDD and four VSS sites on the 3 x 3 grid. At each site column M7 carries a bundle of 0.544 um straps under the 16 um pad. In each column one net has its site at the middle row and carries the column's current along M7 for up to 86 um to that one site, while the other net has a site at each end. The middle-row net therefore takes most of the bundle: 10 VSS of 18 straps in the west column, 12 VDD of 20 in the centre column and 17 VSS of 23 in the east column, where the move-queue macro and the AXI slices draw from the same straps (runs ir-5 and ir-6). Each site feeds every strap of its net under its pad at the height of the site, which gives 40 feed points on VDD and 43 on VSS. Release 1.1 had eight VDD and VSS pairs in every column, 72 feed points in all. They are written by flow/pdn.tcl and listed in the sign-off configuration. A single strap pair with one feed point a site was tried first, and the static analysis of OpenROAD with the kit resistances gave 7.0% on VDD and 11.5% on VSS on that grid (run pdn-1). The pad width of 16 um is an assumption of the block, to be confirmed by the chip's bump plan. Rows y = 25.86 and 85.86 um lie over the macro row, which carries most of the macro current.
 
 IR drop
 ~~~~~~~
@@ -703,25 +703,27 @@ A rough estimate treats each site as a point feed at the centre of a uniformly l
 
    dV = I x R / (2 pi) x (ln(a / r0) - 1/2),
 
-with a the disc radius and r0 the radius of the feed. If each net takes about a tenth of the width of M5, M6 and M7 (the most that the 25% track share allows for the pair), the sheet is about 2.1 ohm/sq vertically (M5 and M7) and 3.8 ohm/sq horizontally (M6), or 2.9 ohm/sq on average. With r0 = 2 um this gives about 13 mV (2.1%) on VDD and about 17 mV (2.7%) on VSS. Halving r0 raises VSS to about 3.4%. VSS is the tighter rail because it has four sites against five, and most of its drop is in the spreading close to the feed points. The M6 straps near the sites and the width of the M7 straps at the sites therefore matter more than the average strap density. The drop on the routed grid is computed with these feed points by ``signoff`` and by the project's check (``make check-ir_drop``). ``signoff`` adds the macro figures of the limits to the Liberty power of each macro from the workload, about 3.0 mW a macro. With the earlier limits it therefore counted 40 to 42 mW of macro power where the requirement gives 19.2 mW. The locked limits now give each macro the difference (0.7, -2.0 and -1.8 mW), and the command refuses a negative figure and reports neither power nor drop (runs ir-2 to ir-4), so the project's check stands in. The project's check gives each macro the figure of the requirement (PDNSim in OpenROAD also adds a power set on an instance to its Liberty power, so the check sets the difference), takes the standard cells at SS from the workload's full-load window on extracted parasitics, and derives the layer resistances from the kit's extraction figures (ohms per micron times the minimum width). On run rel-9 it takes 23.7 mW of standard-cell power and 19.2 mW of macro power, with 40 feed points on VDD and 32 on VSS.
+with a the disc radius and r0 the radius of the feed. If each net takes about a tenth of the width of M5, M6 and M7 (the most that the 25% track share allows for the pair), the sheet is about 2.1 ohm/sq vertically (M5 and M7) and 3.8 ohm/sq horizontally (M6), or 2.9 ohm/sq on average. With r0 = 2 um this gives about 13 mV (2.1%) on VDD and about 17 mV (2.7%) on VSS. Halving r0 raises VSS to about 3.4%. VSS is the tighter rail because it has four sites against five, and most of its drop is in the spreading close to the feed points. The M6 straps near the sites and the width of the M7 straps at the sites therefore matter more than the average strap density. The drop on the routed grid is computed by ``signoff`` with these feed points. The command adds the limits' ``macro_mw`` to the power that each macro's Liberty gives from the workload, and accepts only a figure above zero. The limits add 0.7 mW to each data macro, which brings its 3.3 to 3.5 mW to about the requirement's 4.0 mW. The tag and queue macros take no addition, since their Liberty already gives about 3.0 mW each against 1.0 and 1.2 mW, so the command analyses 25.2 mW of macro power where the requirement gives 19.2 mW. A drop that passes at that power passes at the requirement's power too, because the grid is a linear network.
+
+On release 1.1's grid, with eight pairs in every bundle, the command gave VSS 22.1 mV (3.51%) in the strip between the move-queue macro and the east edge, and VDD 17.8 mV (run ir-5). The column's middle-row net carries the north half of its column's current along M7 to one site, and halving the resistance of one layer at a time showed M7 carrying the largest part of the drop, then M5 and M6 (run ir-6). M5 is at its limit and the M6 and M7 straps are at the widest width the rules allow, so the bundles now give most of their straps to that net and fill the pad. On the full layout of run rel-15 the command gives the figures below.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Worst drop (run rel-9)
+     - Worst drop (run rel-15)
      - Share of 0.63 V
      - Location (um)
    * - VDD
-     - 16.40 mV
+     - 16.4 mV
      - 2.60%
      - 108.97, 129.87
    * - VSS
-     - 17.04 mV
-     - 2.70%
+     - 17.5 mV
+     - 2.78%
      - 174.04, 139.86
 
-Both rails meet the limit, with VSS the tighter as estimated. On run rel-4, with the earlier limits, ``signoff`` gave 3.31% and 4.39% where the check gave 2.60% and 2.70% (run ir-1).
+Both rails meet the limit, with VSS the tighter as estimated. With each macro at the requirement's power (the project's check of release 1.1, removed once the command passed), the same layout gives 14.38 mV on VDD and 12.94 mV on VSS at the same places.
 
 Timing budgets
 --------------
@@ -853,9 +855,9 @@ In run rel-9 chains 0 to 6 hold 1,711 or 1,712 flops each and chain 7 holds 90, 
 Verification
 ------------
 
-``signoff`` checks the testbench on RTL and netlists, coverage, mutants, equivalence, crossings, timing in both modes at the slow and fast corners, slew, capacitance and fanout, placement, routing, antennas, the grid, IR drop, DRC and LVS. The project's scripts measure utilization, insertion delay, the SLVT share, the idle power ratio, the gated-flop share, the grid track share, the static IR drop with the macros at the required power, the absence of shapes above M7, scan shift through all chains and the four-state behaviour after reset. The testbench workload measures lookups and updates per cycle on hits, the hit latency and the miss interval.
+``signoff`` checks the testbench on RTL and netlists, coverage, mutants, equivalence, crossings, timing in both modes at the slow and fast corners, slew, capacitance and fanout, placement, routing, antennas, the grid, IR drop, DRC and LVS. The project's scripts measure utilization, insertion delay, the SLVT share, the idle power ratio, the gated-flop share, the grid track share, the feed points of the sign-off configuration against the grid's, the absence of shapes above M7, scan shift through all chains and the four-state behaviour after reset. The testbench workload measures lookups and updates per cycle on hits, the hit latency and the miss interval.
 
-Run rel-9 is the release run. ``signoff`` gave SIGNOFF OPEN, with 25 checks passed and only power and IR open on it, and every one of the project's checks passed. Its power and IR checks stay pending as a tool item, and the project's IR check stands in (see IR drop).
+Run rel-16 is the release run of release 1.2. ``signoff`` gave SIGNOFF PASS at the release bars with nothing pending, 29 checks passed, and every one of the project's checks passed. Releases 1.0 and 1.1 (runs rel-9 and rel-14) stopped at SIGNOFF OPEN, because the power and IR checks refused the negative macro power of the limits then locked.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

@@ -1,6 +1,99 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of Rawhide-HIX is built from commit f64e7ed. Run rel-16 built it with one ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout, with the locked limits beside it, which ran every stage of the flow, ``signoff``, the project's own checks and ``make handoff`` in one go (17:53:04 to 20:14:02, 2 h 21 min). The commits after f64e7ed that belong to the release change documents and run records only, and no file that the flow reads. The git tag ``release-1.2`` marks the commit that completes them. The run records are runs/rel-15.rst and runs/rel-16.rst.
+
+The block is signed off. ``signoff`` gave SIGNOFF PASS at the release bars with the pending list empty: 29 checks passed, among them the comparison with the locked limits, power, the static drop on both rails and the record of run rel-15, and frozen, antenna, rebuilt, levels and faults had nothing to judge.
+
+Passed
+~~~~~~
+
+- Function: the testbench on RTL and on the final netlist, coverage, mutants (26 of 30 caught, and 20 of 20 in control logic, the four survivors argued in the plan), equivalence of RTL and netlist, and the clock-domain crossings.
+- Timing on the extracted layout at SS, TT and FF in the functional and shift modes: setup +7.7 ps at SS, hold +9.95 ps at FF, port skew 12.7 ps against 47.15 ps, clock skew 28.5 ps, clock-pin slew 44.06 ps at TT against 60 ps, and the slew, capacitance and fan-out limits (worst slew 309.9 ps of 320 ps).
+- Power and static drop: 47.51 mW at full load and SS; VDD 2.60% (16.4 mV) and VSS 2.78% (17.5 mV) against 3%, with the macros at their Liberty power and 0.7 mW more on each data macro.
+- Layout: placement, macros, grid, routing with no router marker, LVS, DRC on the sampled windows, the die area of 30,909.6 um2 and the record of figures in runs/signoff.csv.
+- The project's own checks: insertion delay 254.8 ps (limit 350 ps), SLVT share 5.59%, starting utilization 51.84%, gated flops 99.19%, idle power 5.64% of full load, the feed points of the sign-off configuration equal to the grid's, grid track share at most 24.6% (M5; M7 23.8%), no shape above M7, scan shift through every chain and the four-state reset.
+
+Open
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - ECO fallback after a pin without access point
+     - 933 router markers when forced (trial eco-9c)
+     - The seam scan ahead of the ECO lists the nets whose kept wires end on a router tile seam, and with it the ECO routed on its first attempt in rel-13 to rel-16. When the router still stops (DRT-1231), the retry takes out the wires of the nets around the pin and routes again; forced on rel-11's routed database it took out 236 nets and ended with 933 markers, so the stage keeps the detailed-routed database without the ECO's repairs, which sign-off then fails on slack and slew.
+   * - Mover error recovery
+     - requests parked on the failed bucket are dropped
+     - Recovery is by ``rst_n``; a retry by ``MOVER_RUN`` is not implemented (Rawhide-HIX interface, AXI4 memory port). A change that answers them with ERROR is being prepared as an ECO and is not in this release.
+   * - S5 bypass and surviving mutants
+     - no failing bench case for the victim-line bypass; mutants 9 and 11 survive
+     - The bypass cannot be reached at the ports. Mutants 3 and 16 are equivalent, and 9 and 11 hold a clock gate open with no effect at the ports (plan, Surviving mutants).
+   * - Canyon contents
+     - 172 to 191 of each way's 512 read, write-data and transfer flops inside the canyon
+     - Placement does not hold them there. The canyons are 42.3% and 45.8% full and timing closes (plan, Floorplan). The placement of every cell is rel-9's.
+   * - Replays of misses with no free way
+     - not measured
+     - Found while writing bench cases for the mover-error change: four parked misses whose set has no free way replay in every array slot until a way frees, and new requests wait meanwhile. Not analysed further.
+   * - Reference model for requests behind a failed fill
+     - no bench case
+     - The testbench's reference model answers INVALID where the design answers ERROR for a request that it would answer INVALID when that request waits behind a failed fill.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The locked limits add ``macro_mw`` of 0.7 mW to the data macros only, so the command's power and IR checks run (run ir-5: 47.49 mW, VSS 3.51% on release 1.1's layout).
+- The M7 bundles give most of their straps to the net whose bump sits at the column's middle row and fill the 16 um pad: 18 straps with 10 VSS in the west column, 20 with 12 VDD in the centre, 23 with 17 VSS in the east (run ir-6). The feed points become 40 on VDD and 43 on VSS, and the grid stage checks that every M7 strap is centred on a track.
+- A new own check holds the sign-off configuration's feed points equal to the grid's. The own IR check, which loaded the macros at the specification's power, is removed, since the command checks the same drop at a higher power.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make handoff`` wrote these views into build/hix/handoff/ from the final database of rel-16 and read each one back in a fresh tool session with the 930 ports of the netlist. The integration notes describe them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Bytes
+   * - ``hix.gds``
+     - GDS of the final layout, filled, as signed off
+     - 125,696,926
+   * - ``hix.v``
+     - Final netlist with scan and clock tree
+     - 8,807,769
+   * - ``hix_pg.v``
+     - Final netlist with VDD and VSS pins
+     - 10,959,333
+   * - ``hix.lef``
+     - Abstract: outline, pins, obstructions on M1 to M7, VDD and VSS on the M7 straps
+     - 226,386
+   * - ``hix_SS.lib``
+     - Timing model at SS
+     - 756,251
+   * - ``hix_TT.lib``
+     - Timing model at TT
+     - 755,795
+   * - ``hix_FF.lib``
+     - Timing model at FF
+     - 754,513
+   * - ``hix_SS.spef``, ``hix_TT.spef``, ``hix_FF.spef``
+     - Parasitics of the final layout, one file for each corner
+     - 159,443,073 each
+   * - ``hix_func.sdc``
+     - Constraints of the functional mode
+     - 401,050
+   * - ``hix_shift.sdc``
+     - Constraints of the shift mode
+     - 414,286
+
 Release 1.1
 -----------
 

@@ -618,6 +618,28 @@ reached the stage that measures them. The record named in the last column gives 
      - not kept
      - not kept
      - :doc:`rel-14`
+   * - rel-15
+     - make signoff SIGNOFF_ARGS=--record at e3319d4 from a clean checkout, in one go (M7 bundles of run ir-6;
+       27 passed, IR failed only on its no longer needed pending row; IR VDD 2.60%, VSS 2.78%)
+     - +7.7 (sign-off; +19.2 at global route)
+     - 0
+     - +9.95 (sign-off, FF)
+     - 0
+     - 0 router markers after detailed routing and the ECO (127 hold buffers)
+     - 10,206.0 (sign-off)
+     - 68,248 placed
+     - :doc:`rel-15`
+   * - rel-16
+     - make signoff SIGNOFF_ARGS=--release at f64e7ed from a clean checkout, in one go (release 1.2; SIGNOFF PASS,
+       29 passed, nothing pending); layout equal to rel-15's byte for byte
+     - +7.7 (sign-off; +19.2 at global route)
+     - 0
+     - +9.95 (sign-off, FF)
+     - 0
+     - 0 router markers after detailed routing and the ECO (127 hold buffers)
+     - 10,206.0 (sign-off)
+     - 68,248 placed
+     - :doc:`rel-16`
 
 Sign-off trials
 ---------------

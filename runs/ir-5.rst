@@ -115,9 +115,9 @@ Power parts beside the own checks on the same layout (rel-14):
      - 47.485
      - 40.506 (``ir_drop``)
 
-The command counts activity over its own window of the workload run (20642.8 to 22574.1 ns, without cell delays);
-the own checks read the load window that ``idle_power`` dumps from its own simulation. The 0.95 mW between the two
-standard-cell figures was not analysed further.
+Both count the same window of the workload run (20642.8 to 22574.1 ns), each from its own simulation of the final
+netlist without cell delays (the command annotated 247,967 pins, ``idle_power`` 248,897). The 0.95 mW between the
+two standard-cell figures was not analysed further.
 
 Drops, with their places:
 
