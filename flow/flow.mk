@@ -10,7 +10,7 @@ export HIX_KIT := $(KIT_DIR)
 export HIX_RTL := $(RTL)
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: kit synth scan floorplan pdn place stitch cts balance grt drt eco final route signoff check-floorplan FORCE
+.PHONY: kit synth scan floorplan pdn place stitch cts balance grt drt eco final route check-floorplan FORCE
 
 kit: $(KIT_DIR)/kit.done
 synth: $(FLOW_DIR)/synth.v
@@ -118,22 +118,6 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.sum
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 	$(call run,stream,$(PYTHON_EXE) flow/stream.py $(KIT_DIR) $(FLOW_DIR)/final.def $@)
 	$(call run,extract-final,env HIX_STAGE=final $(OPENROAD) flow/extract.tcl)
-
-# sign-off from a clean checkout
-# The whole run takes a long time, so its output goes to a log and only the verdict is shown. The run, the own
-# checks and the hand-off views are all made, and the target fails at the end if any of them failed.
-# SIGNOFF_ARGS passes options to the command, such as --record for a run whose figures go into runs/signoff.csv.
-SIGNOFF_ARGS ?=
-signoff:
-	$(MAKE) clean
-	$(MAKE) route
-	@mkdir -p $(BUILD)/signoff
-	@failed=""; \
-	signoff run $(CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/signoff/hix.log 2>&1 || failed="$$failed signoff"; \
-	tail -1 $(BUILD)/signoff/hix.log; \
-	$(MAKE) own-checks || failed="$$failed own-checks"; \
-	$(MAKE) handoff handoff-bad || failed="$$failed handoff"; \
-	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
 
 check-floorplan: $(FLOW_DIR)/place.odb
 	$(OPENROAD) flow/check_floorplan.tcl

@@ -53,7 +53,7 @@ endef
 
 # four-state reset
 check-four_state:
-	$(call verdict,four_state,BUILD=$(BUILD) scripts/four_state.sh)
+	$(call verdict,four_state,BUILD=$(BUILD) FOUR_STATE_RTL="$(FOUR_STATE_RTL)" scripts/four_state.sh)
 
 check-four_state-netlist:
 	$(call verdict,four_state-netlist,BUILD=$(BUILD) scripts/four_state.sh $(FOUR_STATE_NETLIST))

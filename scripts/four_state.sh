@@ -12,7 +12,7 @@ fail() {
 if [ -z "$netlist" ]; then
     name=rtl
     design=$build/hix_rtl.v
-    rtl=$(ls rtl/hix_pkg.sv; ls rtl/*.sv | grep -v hix_pkg)
+    rtl=${FOUR_STATE_RTL:-$(ls rtl/hix_pkg.sv; ls rtl/*.sv | grep -v hix_pkg)}
     HIX_RTL="$rtl" HIX_RTL_OUT=$design yosys -q -l "$build/rtl.yosys.log" -c scripts/rtl_elaborate.tcl > /dev/null \
         || fail "yosys could not elaborate the RTL (see $build/rtl.yosys.log)"
     models=()

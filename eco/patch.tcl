@@ -1,0 +1,395 @@
+source flow/setup.tcl
+source flow/settings/route.tcl
+source eco/settings.tcl
+set base_dir $::env(HIX_ECO_BASE)
+set python $::env(HIX_ECO_PYTHON)
+
+read_views
+read_db $base_dir/final.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+remove_fillers
+set start_cells {}
+foreach inst [$block getInsts] { dict set start_cells [$inst getName] 1 }
+
+# edits
+# New cells go to the centre of their connections, snapped to the site grid, and stay PLACED, so that the
+# legalizer moves them and nothing else.
+set rows {}
+foreach row [$block getRows] { dict set rows [lindex [$row getOrigin] 1] [$row getOrient] }
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set supply_nets [list VDD [$block findNet VDD] VSS [$block findNet VSS]]
+set touched {}
+set created {}
+set added {}
+
+proc patch_net {name} {
+    global block created
+    if {[$block findNet $name] ne "NULL"} { error "eco: net $name exists already" }
+    odb::dbNet_create $block $name
+    dict set created $name 1
+}
+
+proc patch_cell {name master_name x y} {
+    global db block core rows site_width row_height supply_nets added
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} { error "eco: no master $master_name" }
+    if {[$block findInst $name] ne "NULL"} { error "eco: instance $name exists already" }
+    set inst [odb::dbInst_create $block $master $name]
+    set left [expr {[$core xMin] + round(($x - [$master getWidth] / 2.0 - [$core xMin]) / $site_width) * $site_width}]
+    set bottom [expr {[$core yMin] + round(($y - [$master getHeight] / 2.0 - [$core yMin]) / $row_height) * $row_height}]
+    set left [expr {min(max($left, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set bottom [expr {min(max($bottom, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $left $bottom
+    if {[dict exists $rows $bottom]} { $inst setOrient [dict get $rows $bottom] }
+    $inst setPlacementStatus PLACED
+    dict for {pin net} $supply_nets {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} { $iterm connect $net }
+    }
+    dict set added $name 1
+}
+
+proc patch_connect {inst_name pin net_name} {
+    global block touched
+    set inst [$block findInst $inst_name]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} { error "eco: cannot connect $inst_name/$pin to $net_name" }
+    [$inst findITerm $pin] connect $net
+    dict set touched $net_name 1
+}
+
+proc patch_rewire {inst_name pin net_name} {
+    global block touched lost
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [$block findNet $net_name]
+    dict set touched [$old getName] 1
+    dict set touched $net_name 1
+    lappend lost [$old getName]
+}
+
+# A new register's scan input is spliced into the chain just ahead of the neighbour whose clock and scan enable
+# it took, so that scan reaches every register.
+proc patch_splice {name reference} {
+    global block touched
+    set inst [$block findInst $name]
+    set mate [$block findInst $reference]
+    if {$inst eq "NULL" || $mate eq "NULL"} { error "eco: cannot splice $name ahead of $reference" }
+    set chain_net [[$mate findITerm SI] getNet]
+    set output [[$inst findITerm QN] getNet]
+    if {$chain_net eq "NULL"} { error "eco: $reference has no scan input" }
+    [$inst findITerm SI] disconnect
+    [$inst findITerm SI] connect $chain_net
+    [$mate findITerm SI] disconnect
+    [$mate findITerm SI] connect $output
+    dict set touched [$chain_net getName] 1
+    dict set touched [$output getName] 1
+}
+
+proc dump_database {path} {
+    global block
+    set channel [open $path w]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set box [$inst getBBox]
+        set line "inst [$inst getName] [$master getName] [expr {([$box xMin] + [$box xMax]) / 2}]\
+            [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getPlacementStatus]"
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            append line " [[$iterm getMTerm] getName]=[$net getName]"
+        }
+        puts $channel $line
+    }
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$net getSigType] in {POWER GROUND}} continue
+        puts $channel "port [$bterm getName] [$bterm getIoType] [$net getName]"
+    }
+    close $channel
+}
+
+# sweep
+# Cells left driving nothing are removed, iteratively from the nets that lost a load. Registers, clock-tree
+# cells, clock gates, ties and taps stay whatever they drive.
+proc sweepable {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} { return 0 }
+    if {[regexp {^(TIE|TAP|FILL|DECAP|ICG)} [$master getName]]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 0 }
+    }
+    return 1
+}
+
+proc sweep_dead {path} {
+    global block lost touched created
+    set sweep [open $path w]
+    while {[llength $lost]} {
+        set name [lindex $lost 0]
+        set lost [lrange $lost 1 end]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set driver NULL
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads > 0} continue
+        if {$driver eq "NULL"} {
+            puts $sweep "net $name"
+            odb::dbNet_destroy $net
+            continue
+        }
+        set inst [$driver getInst]
+        if {![sweepable $inst]} continue
+        foreach iterm [$inst getITerms] {
+            set input [$iterm getNet]
+            if {$input eq "NULL" || ![$iterm isInputSignal] || [$input getSigType] in {POWER GROUND}} continue
+            lappend lost [$input getName]
+            dict set touched [$input getName] 1
+        }
+        puts $sweep "cell [$inst getName] [[$inst getMaster] getName]"
+        odb::dbInst_destroy $inst
+        puts $sweep "net $name"
+        odb::dbNet_destroy $net
+    }
+    dict for {name value} $touched {
+        if {![dict exists $created $name] && [$block findNet $name] ne "NULL"} { puts $sweep "reconnected $name" }
+    }
+    close $sweep
+}
+
+# rounds
+# Each round plans its patch against the database as the round before left it, with the synthesized netlist of
+# that round's sources, and applies it. The first round starts from release 1.2's synthesized netlist.
+set previous $base_dir/synth.v
+foreach round $eco_rounds {
+    set work $build_dir/$round
+    set lost {}
+    dump_database $work/database.dump
+    exec $python eco/netlist_patch.py plan --dump $work/database.dump --base-synth $previous \
+        --new-synth $work/synth.v --kit $kit_dir --out $work --prefix eco1_$round \
+        --core [$core xMin] [$core yMin] [$core xMax] [$core yMax] >@ stdout 2>@ stderr
+    source $work/eco_patch.tcl
+    sweep_dead $work/sweep.txt
+    exec $python eco/netlist_patch.py report --plan $work/eco_plan.json --sweep $work/sweep.txt \
+        --out $build_dir/patch-$round.rpt >@ stdout 2>@ stderr
+    set previous $work/synth.v
+    step_done "round $round"
+}
+
+# every touched or new net keeps exactly one driver
+set faults 0
+foreach name [concat [dict keys $touched] [dict keys $created]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set drivers 0
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { incr drivers } }
+    foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { incr drivers } }
+    if {$drivers != 1} {
+        puts "eco: net $name has $drivers drivers"
+        incr faults
+    }
+}
+if {$faults} { error "eco: $faults nets without exactly one driver" }
+
+# patched netlist
+# This is the netlist that sign-off compares the ECO's layout with. Taps carry no function and are left out,
+# as synthesis leaves them out of the base's netlist.
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build_dir/netlist.v
+step_done edits
+
+# The incremental route starts only after the edits. Started ahead of them in trial eco1-1, it stopped with
+# signal 11 in its end step.
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+global_route -start_incremental
+
+# spreading
+# New cells start at the centre of their connections, which can lie in the densest part of the tracker. In
+# trial eco1-3 the 10 um bin at (80, 150) um held 83% of its area in cells, against 48% on average, and most of
+# the router's markers lay there. A new cell in a bin fuller than the cap moves to the nearest bin within reach
+# that has room, and the legalizer then places it there.
+proc spread_new {bin_um cap reach} {
+    global block start_cells core
+    set bin [dbu $bin_um]
+    set left [$core xMin]
+    set bottom [$core yMin]
+    set columns [expr {([$core xMax] - $left + $bin - 1) / $bin}]
+    set rows [expr {([$core yMax] - $bottom + $bin - 1) / $bin}]
+    for {set i 0} {$i < $columns} {incr i} {
+        for {set j 0} {$j < $rows} {incr j} {
+            set width [expr {min($left + ($i + 1) * $bin, [$core xMax]) - ($left + $i * $bin)}]
+            set height [expr {min($bottom + ($j + 1) * $bin, [$core yMax]) - ($bottom + $j * $bin)}]
+            set room($i,$j) [expr {double($width) * $height * $cap}]
+            set used($i,$j) 0.0
+        }
+    }
+
+    # area taken by every cell and macro
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        for {set i [expr {max(0, ([$box xMin] - $left) / $bin)}]} {$i <= min($columns - 1, ([$box xMax] - $left) / $bin)} {incr i} {
+            for {set j [expr {max(0, ([$box yMin] - $bottom) / $bin)}]} {$j <= min($rows - 1, ([$box yMax] - $bottom) / $bin)} {incr j} {
+                set width [expr {min([$box xMax], $left + ($i + 1) * $bin) - max([$box xMin], $left + $i * $bin)}]
+                set height [expr {min([$box yMax], $bottom + ($j + 1) * $bin) - max([$box yMin], $bottom + $j * $bin)}]
+                if {$width > 0 && $height > 0} { set used($i,$j) [expr {$used($i,$j) + double($width) * $height}] }
+            }
+        }
+    }
+
+    set fresh {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $start_cells [$inst getName]]} { lappend fresh [$inst getName] }
+    }
+    set moved 0
+    foreach name [lsort $fresh] {
+        set inst [$block findInst $name]
+        set box [$inst getBBox]
+        set area [expr {double([$box getDX]) * [$box getDY]}]
+        set i [expr {min($columns - 1, max(0, (([$box xMin] + [$box xMax]) / 2 - $left) / $bin))}]
+        set j [expr {min($rows - 1, max(0, (([$box yMin] + [$box yMax]) / 2 - $bottom) / $bin))}]
+        if {$used($i,$j) <= $room($i,$j)} continue
+        set best {}
+        for {set ring 1} {$ring <= $reach && $best eq ""} {incr ring} {
+            for {set di -$ring} {$di <= $ring} {incr di} {
+                for {set dj -$ring} {$dj <= $ring} {incr dj} {
+                    if {max(abs($di), abs($dj)) != $ring} continue
+                    set a [expr {$i + $di}]
+                    set b [expr {$j + $dj}]
+                    if {$a < 0 || $b < 0 || $a >= $columns || $b >= $rows} continue
+                    if {$used($a,$b) + $area > $room($a,$b)} continue
+                    set distance [expr {abs($di) + abs($dj)}]
+                    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $a $b] }
+                }
+            }
+        }
+        if {$best eq ""} continue
+        lassign $best distance a b
+        set used($i,$j) [expr {$used($i,$j) - $area}]
+        set used($a,$b) [expr {$used($a,$b) + $area}]
+        $inst setLocation [expr {$left + $a * $bin + $bin / 2}] [expr {$bottom + $b * $bin + $bin / 2}]
+        incr moved
+    }
+    puts "eco: $moved new cells moved out of bins fuller than [expr {round($cap * 100)}]%"
+}
+
+# placement
+# Every cell of the start database is locked, so the legalizer places only the new ones.
+proc legalize_new {} {
+    global block start_cells
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    check_placement -verbose
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+}
+spread_new $eco_spread_bin_um $eco_spread_cap $eco_spread_reach
+legalize_new
+step_done placement
+
+# electrical repair of the new nets
+# The copied cells come from a netlist without the buffers that placement adds, so a new register can drive
+# about a hundred loads directly. In trial eco1-3 the router left 1,591 markers, most of them around the loads
+# of two such nets. The new and reconnected nets are repaired on placement estimates, as the flow's placement
+# does, with every other net of the start database held. A start cell that the repair resizes gets its own
+# master back, because the kit gives every drive strength of a function one footprint (trial eco1-5: an
+# upsized buffer overlapped its neighbour), and a start cell must not move.
+read_constraints func
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [$inst getMaster] }
+set held {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $touched $name] && ![dict exists $created $name] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+estimate_parasitics -placement
+repair_design
+foreach net $held { $net setDoNotTouch 0 }
+set restored 0
+dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getMaster] ne $master && [dict exists $start_cells $name]} {
+        $inst swapMaster $master
+        incr restored
+    }
+}
+puts "eco: $restored start cells resized by the repair get their own master back"
+spread_new $eco_spread_bin_um $eco_spread_cap $eco_spread_reach
+legalize_new
+step_done repair
+
+# routing
+# The wires of every net that the patch created or reconnected, or that reaches a new cell, are taken out, and
+# so are those of nets whose wire ends on a router tile seam at its own pin (flow/seams.py), on which the flow's
+# ECO router once stopped.
+set changed {}
+foreach name [concat [dict keys $touched] [dict keys $created]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set changed $name $net }
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+    }
+}
+set seam_file [open $build_dir/seams.txt]
+foreach name [split [string trim [read $seam_file]] \n] {
+    set net [$block findNet $name]
+    if {$name ne "" && $net ne "NULL"} { dict set changed $name $net }
+}
+close $seam_file
+dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $changed] nets rerouted"
+global_route -end_incremental -congestion_report_file $build_dir/patch.congestion.rpt
+step_done global_route
+
+set_thread_count $drt_threads
+set attempts 0
+while {[catch {detailed_route -output_drc $build_dir/drt.drc.rpt -droute_end_iter $eco_patch_end_iteration -verbose 1} message]} {
+    incr attempts
+    puts "eco: routing attempt $attempts failed: $message"
+    if {$attempts >= $eco_patch_route_attempts || ![regexp {DRT-1231} $message]} { error "eco: routing of the patch failed" }
+
+    # A pin without access point: the wires of every net on the cells around it are taken out.
+    set log [open $build_dir/patch.log r]
+    set text [read $log]
+    close $log
+    foreach {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        set cut [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+        if {$inst eq "NULL"} continue
+        set box [$inst getBBox]
+        set reach [dbu $eco_patch_retry_reach]
+        foreach other [$block getInsts] {
+            set near [$other getBBox]
+            if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
+                [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} continue
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            }
+        }
+    }
+}
+step_done detailed_route
+check_antennas -report_file $build_dir/drt.antenna.rpt
+rename_nets_apart
+save_stage drt
