@@ -202,3 +202,34 @@ pending. The row is corrected above. The fourth showed a fault in a variant of i
      - Fixed. The refused probe claims the bucket at the cursor (table above).
      - Bench run test=resize (line cached at the start, passed before the fix) and test=resize_hot (line uncached at the start, failed before the fix with the cursor held at its bucket for 20 us).
 
+
+Review of the mover-error change
+--------------------------------
+
+The ECO that answers requests on a bucket stopped by a mover error (eco/mover_error.patch, release 1.3) was read against the requirements, the plan, the interface specification and its ordering rules by one reviewer who had no part in it. The reviewer worked the cases below through the patched RTL and showed each finding in a simulation of the patched testbench. Each finding then became a case of bench run test=errors on the patched sources, which fails on the input named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Description
+     - Severity
+     - Resolution
+     - Test or run
+   * - EC-1
+     - With flush write-backs holding all 16 tracker entries until their write responses, a lookup and an insert accepted on the stopped bucket wait in the request stage for a free entry and are answered 1,021 cycles after acceptance, against T(1) = 35 of the change as then written.
+     - Serious
+     - The bound was wrong. A request accepted while every entry is held counts T(k) from 8 cycles after the entry that it takes is freed (interface specification, Mover errors). The engine does not bound that wait, because the memory decides when the write responses come.
+     - Bench run test=errors, case of requests without an entry: answered 30 cycles after the freed entry (figure ``mover_error_freed_entry_cycles``, with the pipelined scan of run record eco1). Counted from acceptance, as the old text did, the case fails with 239 cycles against 37.
+   * - EC-2
+     - After the stop, a flush empties the cache and every held request has been answered, so ``DRAINED`` and ``CACHE_EMPTY`` read 1 and a ``CURSOR`` write is accepted. It empties the mover window, and an insert on the stopped bucket is then answered OK and written.
+     - Serious
+     - Fixed in the RTL. The mover's stop flop joins the register guard, so writes of ``GEOMETRY``, the bases and ``CURSOR`` are refused with ``PSLVERR`` until ``rst_n``.
+     - Bench run test=errors, case of guarded writes after the stop: the writes and ``RESIZE_START`` are refused, and requests on the bucket still answer ERROR. Without the guard term it fails with "write of 00000000 to register 020 accepted, expected PSLVERR".
+   * - EC-3
+     - A dirty line that the mover's probe took for a bucket above the failed one is lost at the recovery reset, where the text named only the failed bucket. After the restore the key answers NOT_FOUND, and the mover splits the stale DRAM line again.
+     - Minor
+     - The specification names every bucket at or above the saved cursor, and says that a flush before ``rst_n`` saves only the lines still in the cache. The behaviour is that of release 1.2.
+     - Bench run test=errors, case of a dirty line at recovery: the insert on bucket 21 answers NOT_FOUND after the restore and after the second split, and a flushed insert on bucket 100 still hits.
+
+The other cases asked for in the review held. An ERROR answer cannot race a replay of its own line, because an entry held in the window is never offered and the wait masks keep the order on the line; this was worked by reading, and the closest bench case replays lookups and fills of other sets while the answers go out. A request accepted in the error response's own cycle, a bucket below the cursor that stopped in flight, a fill error and a mover error on one line, and ``rst_n`` while the answers go out are cases of bench run test=errors that pass on the patched sources. The assertions that a stop never meets a claim of the probe head held in the reviewer's runs with assertions enabled.

@@ -888,3 +888,18 @@ bench runs, and only idle power changes. A monitor on the gated clocks failed on
 (2,651 gated edges of the pipeline gate), but a bench may not reach inside the design, and the check therefore cannot stand
 in the testbench. The idle-power check on the netlist measures the gates' effect instead. These two survivors are
 listed as a weakness of the bench.
+
+Engineering changes
+-------------------
+
+A change after release is made as an ECO on the routed database of the release, so that the release itself stays buildable from its own sources and every unchanged cell keeps its place and wires. The change to the RTL, the testbench, the reference model and the specification is a patch in eco/, which ``make`` applies to a copy of the sources under build/eco1/src. The copy is synthesized with the flow's own synthesis settings, and eco/patch.tcl then rectifies the routed database against that netlist:
+
+1. The fill is removed from release 1.2's final database.
+2. eco/netlist_patch.py compares the next state of every register, every macro input and every output port of the database with the new netlist on one and-inverter graph, proved by ABC's SAT sweeping and CaDiCaL. Registers keep their names, so they pair by name.
+3. For each register whose next state differs, the database's own cone is kept down to the first nets that still carry, or can be made to carry, a function of the new netlist, and only the logic above those cut points is copied from the new netlist. A point that the prover leaves undecided is patched as if it differed.
+4. Cells that then drive nothing are removed. New registers take their clock and scan enable from a neighbour on the same clock gate and are spliced into its scan chain.
+5. New cells in a 10 um bin fuller than 72% move to the nearest bin with room, and are legalized with every other cell locked. The new and reconnected nets are repaired on placement estimates, as placement does in the flow, with every other net held and every start cell kept at its own master. The nets that changed are routed by an incremental global route and the detailed router, and the flow's own ECO stage (flow/eco.tcl) then repairs setup, hold and slew on the extracted parasitics. The flow's final stage fills and extracts the layout.
+
+A change made of several parts can be applied in rounds, each with its own patch and synthesis, and each round is planned against the database as the round before left it. This keeps the cut points of a round from being lost when the synthesis of a later part moves the logic of an unrelated unit. The netlist after the last round is the one that sign-off compares the ECO's layout with (``files.synth`` of signoff/hix_eco1.toml), and the configuration's ``rtl`` check compares that layout with the patched RTL.
+
+The ECO has its own sign-off configuration with the same locked limits. Its ``[frozen]`` table keeps the ports, pins, pin order, outline, placement and clock tree of release 1.2. Each exception is a cell that the patch removes or a register that it adds, and ``make eco1-frozen`` holds the list to the patch's report. Its goals bound the answer time of the change, as the patched testbench measures it, and the cells added, removed and moved and the nets rerouted, from the synthesized size of the change.

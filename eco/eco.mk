@@ -10,7 +10,7 @@ ECO_CONFIG := signoff/hix_eco1.toml
 ECO_REPORTS := $(ECO_DIR)/patch-answers.rpt $(ECO_DIR)/patch-guard.rpt
 ECO_ENV := HIX_BUILD=$(ECO_DIR) HIX_ECO_BASE=$(FLOW_DIR) HIX_ECO_PYTHON=$(ECO_PYTHON)
 
-.PHONY: eco1 eco1-sources eco1-synth eco1-route eco1-handoff eco1-own-checks eco1-model eco1-frozen
+.PHONY: eco1 eco1-sources eco1-synth eco1-route eco1-handoff eco1-own-checks eco1-model eco1-frozen eco1-map
 
 eco1: $(ECO_DIR)/final.gds
 eco1-sources: $(ECO_DIR)/sources.done
@@ -119,3 +119,8 @@ eco1-frozen-bad:
 # protocol model of the patched copy
 eco1-model: $(ECO_DIR)/sources.done
 	$(MAKE) -C $(ECO_SRC)/model BUILD=$(abspath $(ECO_DIR))/model
+
+# map of the patch's cells and the router's markers on the ECO's routed database
+eco1-map: $(ECO_DIR)/drt.odb
+	$(call eco_run,patch-map,env HIX_BUILD=$(ECO_DIR) $(OPENROAD) eco/patch_map.tcl)
+	python3 eco/patch_map.py $(ECO_DIR)/patch_map.txt $(ECO_DIR)/drt.drc.rpt $(ECO_DIR)/patch_map.png

@@ -641,6 +641,71 @@ reached the stage that measures them. The record named in the last column gives 
      - 68,248 placed
      - :doc:`rel-16`
 
+ECO trials
+----------
+
+These runs apply the mover-error ECO to rel-16's final database (make eco1). Slack is at SS before the ECO's repair, on the extracted detailed-routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Cells added / removed
+     - Nets rerouted
+     - WNS (ps)
+     - DRC
+     - Record
+   * - eco1-1
+     - one round, incremental route started before the edits
+     - not kept
+     - not routed
+     - not timed
+     - global route stopped with signal 11
+     - :doc:`eco1`
+   * - eco1-2
+     - one round against both patches
+     - 2,376 planned
+     - not routed
+     - not timed
+     - not routed
+     - :doc:`eco1`
+   * - eco1-3
+     - two rounds, single-stage scan
+     - 979 / 393
+     - 1,876
+     - -1,072.1
+     - 1,591 router markers
+     - :doc:`eco1`
+   * - eco1-4
+     - as eco1-3, new nets repaired before routing
+     - 1,052 / 393
+     - 1,949
+     - -564.2
+     - 1,584 router markers
+     - :doc:`eco1`
+   * - eco1-5
+     - pipelined scan, new cells spread out of full bins
+     - not kept
+     - not routed
+     - not timed
+     - stopped on an overlap (DPL-0033)
+     - :doc:`eco1`
+   * - eco1-6
+     - as eco1-5, resized start cells restored
+     - 1,906 / 1,274
+     - 13,120 (sign-off figure)
+     - -1,760.8
+     - 6,074 router markers
+     - :doc:`eco1`
+   * - eco1-7
+     - as eco1-6, wires of nets that only lost pins kept
+     - not kept
+     - 3,827 taken out
+     - not timed
+     - stopped in detailed routing
+     - :doc:`eco1`
+
 Sign-off trials
 ---------------
 

@@ -2,7 +2,7 @@ rel-16: release 1.2
 ===================
 
 ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit f64e7ed, with the lock beside it, in one
-go (17:53:04 to 20:14:02, 2 h 21 min, beside three helper runs of simulation and synthesis). The commit is rel-15's flow with the record of rel-15 in runs/signoff.csv, the pending
+go (17:53:04 to 20:14:02, 2 h 21 min, beside three other runs of simulation and synthesis). The commit is rel-15's flow with the record of rel-15 in runs/signoff.csv, the pending
 list emptied and the own IR check removed, so the flow built the same layout: the detailed-routed, ECO and final
 databases and the final netlist equal rel-15's byte for byte, and the extracted parasitics differ only in their
 date line.

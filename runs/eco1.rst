@@ -1,0 +1,81 @@
+eco1: mover-error ECO on release 1.2
+====================================
+
+The ECO answers requests on a bucket that a mover error stopped (Rawhide-HIX interface, Mover errors). ``make eco1`` applies it to release 1.2's final database (run rel-16) with eco/patch.tcl in two rounds: the answers on a stopped bucket (eco/mover_error.patch) and the register guard that the review of the change added (eco/register_guard.patch, finding EC-2 of Rawhide-HIX design review). The trials below ran on a build folder that holds rel-16's stages. The layout does not yet route clean, so the ECO is not signed off, and no sign-off run of its configuration has been made.
+
+Function
+--------
+
+Run eco1-func is ``signoff run signoff/hix_eco1.toml --only lock,design,bench,coverage,mutants`` on the patched sources of the last trial: 5 passed. All twelve bench runs pass, with ``mover_error_answer_cycles`` 95 (bound T(9) = 133) and ``mover_error_freed_entry_cycles`` 30. Coverage is 99.23% of lines and 99.18% of branches, and 26 of 30 mutants and 20 of 20 in control logic are caught. The survivors are 3, 9, 11 and 16, as in release 1.2. The protocol models on the patched copy (``make eco1-model``) pass their six checks, among them message-error (1.71 million states, 44 s) and message-error-reset (5.08 million states, 137 s), and each of the twelve counterexample models fails as it should.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - eco1-1
+     - One round, incremental global route started before the edits
+     - ``global_route -end_incremental`` stopped with signal 11 in ``GlobalRouter::updateDirtyRoutes`` after 8 minutes. Started after the edits, as in every later trial, it runs.
+   * - eco1-2
+     - One round against the sources with both patches
+     - 301 changed registers and 2,376 cells copied, where the answers alone took 678. The synthesis of the changed register file moved the mapping of the tracker's offer logic, whose RTL is the same in both sources, so the planner kept 113 cones above a cut and gave 195 database nets a new function, against 276 and 1,562. Stopped before routing.
+   * - eco1-3
+     - Two rounds
+     - Answers 678 cells added and 117 removed, guard 301 added and 276 removed, 1,876 nets rerouted. Detailed routing took 45 minutes and left 1,591 markers after its eighth pass (29,996 after the first), 1,121 of them in the 10 um bin at (80, 150) um, which the new cells filled to 83% against a mean of 48%. The worst setup slack before repair was -1,072.1 ps at SS and -433.4 ps after the flow's threshold-voltage swaps (below).
+   * - eco1-4
+     - As eco1-3, with the new and reconnected nets repaired on placement estimates before routing
+     - 73 buffers in 20 nets, 1,584 markers. The flow's ECO stage on this layout started at -564.2 ps and reached -160.6 ps after its swaps, and its router was at 987 markers after its fifth pass when it was stopped.
+   * - eco1-5
+     - Pipelined scan (answers 1,190 cells and 13 registers), new cells moved out of bins fuller than 72%
+     - The repair upsized a start buffer, which then overlapped its neighbour (DPL-0033), because the kit gives every drive strength of a function one footprint.
+   * - eco1-6
+     - As eco1-5, with start cells that the repair resized given their own masters back
+     - Answers 1,203 cells added and 917 removed, guard 496 added and 357 removed, 819 and 222 new cells moved out of full bins, 207 repair buffers, 4,023 nets rerouted. The router went from 68,642 markers after its first pass to 6,074 after its eighth, 2,209 of them in the bin at (80, 120) um, 1,105 at (80, 140) um and 1,024 at (100, 150) um, next to the bins that the cells left.
+   * - eco1-7
+     - As eco1-6, keeping the wires of nets that only lost pins
+     - 3,827 nets rerouted. Stopped in detailed routing to free the machine.
+
+Cause of the setup miss
+-----------------------
+
+The first version of the change scanned one tracker entry a cycle in a single stage, from the ``scan_entry`` counter through the 16:1 entry select, the mover's slot lookup and back to the entry's error and wait bits. On the layout of eco1-3 that path had 14 logic levels:
+
+.. code-block:: text
+
+   u_tracker.scan_entry[1]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)   93 loads   slew 1321.8   delay 648.9
+   ... NAND2, OA211, OR3, NAND3, AND2, AND5, OA33, NAND3, AO31, AOI22, AND5, OA21, INV, AOI21
+   u_tracker.error[0]$_SDFF_PN0_/D                               arrival 2167.7   required 1095.6
+   slack (VIOLATED)                                             -1072.1
+
+Buffering the 93 loads saves about 600 ps, and no repair recovers the rest, so the scan was pipelined in three stages (registered slot and answer, 9 flops). The bound grew from TRACKER_ENTRIES + 7 + 12k to TRACKER_ENTRIES + 9 + 12k cycles.
+
+The detailed-routed database of eco1-6, extracted and timed with the flow's corners before any repair, misses setup by 1,760.8 ps at SS and 460.9 ps at FF, with hold met (+37.7 ps at SS, +4.6 ps at FF). The worst path now runs through the offer logic, where the change gives an entry with its error bit set priority over the other replays. That logic lies on the tracker's replay select, whose paths had 7.7 ps of setup slack in release 1.2, and the patch copies it with single-drive cells that the spreading placed up to 40 um from their loads:
+
+.. code-block:: text
+
+   u_tracker.has_request[5]$_SDFF_PN0_/QN                        arrival  350.3
+   eco1_answers_inverter_19/Y (INVx1_ASAP7_75t_R)   slew 233.2   arrival  776.7
+   eco1_answers_061138/Y (NAND2x1_ASAP7_75t_R)      slew 376.2   arrival 1027.5
+   eco1_answers_061237/Y (AND5x1_ASAP7_75t_L)       slew 341.7   arrival 1253.9
+   ... 11 more stages and three slew buffers to u_tracker.replay[23]$_DFFE_PP_/D
+
+The flow's ECO stage swaps threshold voltages and sizes slew drivers only, so it cannot recover this. The offer priority needs a register stage of its own in the RTL, or the patch a timing-driven sizing of its cells, before the layout can meet the clock.
+
+On the same database, ``signoff run`` of a copy of signoff/hix_eco1.toml pointed at the detailed-routed database (run eco1-probe) passed size, structure, equiv (the layout against the patched netlist), crossings and frozen, with 1,274 removed cells and 13 added registers allowed by the exception list. It gave cells_added 1,906, cells_removed 1,274, cells_moved 0 and nets_rerouted 13,120. The last lies over the goal of 9,228, because the router also moved the wires of neighbouring nets.
+
+Cause of the routing miss
+-------------------------
+
+.. figure:: eco1-6_map.png
+   :width: 450
+   :alt: Cells of the patch and router markers on trial eco1-6's routed database
+
+   Trial eco1-6: the patch's cells in red, the router's markers in blue, macros in green (``make eco1-map``, eco/patch_map.py).
+
+The new cells connect to the registers of the tracker entries, which fill the north middle of the core to about 75% with release 1.2's cells alone. Placed at the centre of their connections, the new cells brought the densest bin to 83% (eco1-3), and the markers gathered there. Moved to bins with room (eco1-6), they lengthen their nets, which still end in the full region, and the router starts from more than twice the markers. Each trial's router lost about a tenth of its markers a pass from the fourth pass on. The patch is also larger than the change: 1,699 cells for a synthesized growth of 769, because the planner finds few cut points where the resynthesized tracker and register file differ in structure from the database.
+
+Still to do: a smaller patch (fewer rewired nets in the tracker region), a route that converges, then the flow's ECO stage, the final stage and a sign-off run of signoff/hix_eco1.toml, with a ``--record`` run for its figures in runs/signoff.csv.
