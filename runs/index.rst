@@ -698,6 +698,13 @@ These runs apply the mover-error ECO to rel-16's final database (make eco1). Sla
      - -1,760.8
      - 6,074 router markers
      - :doc:`eco1`
+   * - eco1-rt
+     - repair_timing of the patch's cells on eco1-6's placement, start cells and nets held
+     - not kept
+     - not routed
+     - -1,192.2 to -596.4 (placement estimates)
+     - not routed
+     - :doc:`eco1`
    * - eco1-7
      - as eco1-6, wires of nets that only lost pins kept
      - not kept
