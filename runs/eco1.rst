@@ -63,7 +63,7 @@ The detailed-routed database of eco1-6, extracted and timed with the flow's corn
    eco1_answers_061237/Y (AND5x1_ASAP7_75t_L)       slew 341.7   arrival 1253.9
    ... 11 more stages and three slew buffers to u_tracker.replay[23]$_DFFE_PP_/D
 
-The flow's ECO stage swaps threshold voltages and sizes slew drivers only, so it cannot recover this. In trial eco1-rt, ``repair_timing -setup`` on eco1-6's placement with every start cell and every net off the patch held, on placement estimates, took the worst slack from -1,192.2 to -596.4 ps before it stopped on a held object (ODB-0370). Sizing the patch's cells therefore recovers about half, and the offer priority also needs a register stage of its own in the RTL before the layout can meet the clock.
+The flow's ECO stage swaps threshold voltages and sizes slew drivers only, so it cannot recover this. In trial eco1-rt, ``repair_timing -setup`` on eco1-6's placement with every start cell and every net off the patch held, on placement estimates, took the worst slack from -1,192.2 to -596.4 ps before it stopped on a held object (ODB-0370). Sizing the patch's cells therefore recovers about half. In the synthesized netlists the deepest path into the replay, offer and replay-valid registers has 16 cells both in release 1.2 and with the patches, so the miss comes from the layout: cells of the smallest drive, placed up to 40 um from their loads by the spreading, on paths that had 7.7 ps of slack.
 
 On the same database, ``signoff run`` of a copy of signoff/hix_eco1.toml pointed at the detailed-routed database (run eco1-probe) passed size, structure, equiv (the layout against the patched netlist), crossings and frozen, with 1,274 removed cells and 13 added registers allowed by the exception list. It gave cells_added 1,906, cells_removed 1,274, cells_moved 0 and nets_rerouted 13,120. The last lies over the goal of 9,228, because the router also moved the wires of neighbouring nets.
 
