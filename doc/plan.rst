@@ -898,7 +898,7 @@ A change after release is made as an ECO on the routed database of the release, 
 2. eco/netlist_patch.py compares the next state of every register, every macro input and every output port of the database with the new netlist on one and-inverter graph, proved by ABC's SAT sweeping and CaDiCaL. Registers keep their names, so they pair by name.
 3. For each register whose next state differs, the database's own cone is kept down to the first nets that still carry, or can be made to carry, a function of the new netlist, and only the logic above those cut points is copied from the new netlist. A point that the prover leaves undecided is patched as if it differed.
 4. Cells that then drive nothing are removed. New registers take their clock and scan enable from a neighbour on the same clock gate and are spliced into its scan chain.
-5. New cells in a 10 um bin fuller than 72% move to the nearest bin with room, and are legalized with every other cell locked. The new and reconnected nets are repaired on placement estimates, as placement does in the flow, with every other net held and every start cell kept at its own master. The nets that changed are routed by an incremental global route and the detailed router, and the flow's own ECO stage (flow/eco.tcl) then repairs setup, hold and slew on the extracted parasitics. The flow's final stage fills and extracts the layout.
+5. The new cells are legalized with every other cell locked. The new and reconnected nets are repaired for slew, capacitance and setup on placement estimates, as placement does in the flow, with every other net held and every start cell kept at its own master. The nets that changed are routed by an incremental global route and the detailed router, and the flow's own ECO stage (flow/eco.tcl) then repairs setup, hold and slew on the extracted parasitics. The flow's final stage fills and extracts the layout.
 
 A change made of several parts can be applied in rounds, each with its own patch and synthesis, and each round is planned against the database as the round before left it. This keeps the cut points of a round from being lost when the synthesis of a later part moves the logic of an unrelated unit. The netlist after the last round is the one that sign-off compares the ECO's layout with (``files.synth`` of signoff/hix_eco1.toml), and the configuration's ``rtl`` check compares that layout with the patched RTL.
 

@@ -210,75 +210,6 @@ step_done edits
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 global_route -start_incremental
 
-# spreading
-# New cells start at the centre of their connections, which can lie in the densest part of the tracker. In
-# trial eco1-3 the 10 um bin at (80, 150) um held 83% of its area in cells, against 48% on average, and most of
-# the router's markers lay there. A new cell in a bin fuller than the cap moves to the nearest bin within reach
-# that has room, and the legalizer then places it there.
-proc spread_new {bin_um cap reach} {
-    global block start_cells core
-    set bin [dbu $bin_um]
-    set left [$core xMin]
-    set bottom [$core yMin]
-    set columns [expr {([$core xMax] - $left + $bin - 1) / $bin}]
-    set rows [expr {([$core yMax] - $bottom + $bin - 1) / $bin}]
-    for {set i 0} {$i < $columns} {incr i} {
-        for {set j 0} {$j < $rows} {incr j} {
-            set width [expr {min($left + ($i + 1) * $bin, [$core xMax]) - ($left + $i * $bin)}]
-            set height [expr {min($bottom + ($j + 1) * $bin, [$core yMax]) - ($bottom + $j * $bin)}]
-            set room($i,$j) [expr {double($width) * $height * $cap}]
-            set used($i,$j) 0.0
-        }
-    }
-
-    # area taken by every cell and macro
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        for {set i [expr {max(0, ([$box xMin] - $left) / $bin)}]} {$i <= min($columns - 1, ([$box xMax] - $left) / $bin)} {incr i} {
-            for {set j [expr {max(0, ([$box yMin] - $bottom) / $bin)}]} {$j <= min($rows - 1, ([$box yMax] - $bottom) / $bin)} {incr j} {
-                set width [expr {min([$box xMax], $left + ($i + 1) * $bin) - max([$box xMin], $left + $i * $bin)}]
-                set height [expr {min([$box yMax], $bottom + ($j + 1) * $bin) - max([$box yMin], $bottom + $j * $bin)}]
-                if {$width > 0 && $height > 0} { set used($i,$j) [expr {$used($i,$j) + double($width) * $height}] }
-            }
-        }
-    }
-
-    set fresh {}
-    foreach inst [$block getInsts] {
-        if {![dict exists $start_cells [$inst getName]]} { lappend fresh [$inst getName] }
-    }
-    set moved 0
-    foreach name [lsort $fresh] {
-        set inst [$block findInst $name]
-        set box [$inst getBBox]
-        set area [expr {double([$box getDX]) * [$box getDY]}]
-        set i [expr {min($columns - 1, max(0, (([$box xMin] + [$box xMax]) / 2 - $left) / $bin))}]
-        set j [expr {min($rows - 1, max(0, (([$box yMin] + [$box yMax]) / 2 - $bottom) / $bin))}]
-        if {$used($i,$j) <= $room($i,$j)} continue
-        set best {}
-        for {set ring 1} {$ring <= $reach && $best eq ""} {incr ring} {
-            for {set di -$ring} {$di <= $ring} {incr di} {
-                for {set dj -$ring} {$dj <= $ring} {incr dj} {
-                    if {max(abs($di), abs($dj)) != $ring} continue
-                    set a [expr {$i + $di}]
-                    set b [expr {$j + $dj}]
-                    if {$a < 0 || $b < 0 || $a >= $columns || $b >= $rows} continue
-                    if {$used($a,$b) + $area > $room($a,$b)} continue
-                    set distance [expr {abs($di) + abs($dj)}]
-                    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $a $b] }
-                }
-            }
-        }
-        if {$best eq ""} continue
-        lassign $best distance a b
-        set used($i,$j) [expr {$used($i,$j) - $area}]
-        set used($a,$b) [expr {$used($a,$b) + $area}]
-        $inst setLocation [expr {$left + $a * $bin + $bin / 2}] [expr {$bottom + $b * $bin + $bin / 2}]
-        incr moved
-    }
-    puts "eco: $moved new cells moved out of bins fuller than [expr {round($cap * 100)}]%"
-}
-
 # placement
 # Every cell of the start database is locked, so the legalizer places only the new ones.
 proc legalize_new {} {
@@ -294,11 +225,10 @@ proc legalize_new {} {
         if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
     }
 }
-spread_new $eco_spread_bin_um $eco_spread_cap $eco_spread_reach
 legalize_new
 step_done placement
 
-# electrical repair of the new nets
+# repair of the new nets
 # The copied cells come from a netlist without the buffers that placement adds, so a new register can drive
 # about a hundred loads directly. In trial eco1-3 the router left 1,591 markers, most of them around the loads
 # of two such nets. The new and reconnected nets are repaired on placement estimates, as the flow's placement
@@ -318,6 +248,15 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 repair_design
+
+# The copied cells have the smallest drive of their function, so setup is repaired on the same estimates. The
+# repair stops with ODB-0372 once a move would take a pin off a held net, and keeps what it did until then
+# (trial eco1-8: -538.2 to -120.9 ps).
+set_wire_rc -clock -layer M5
+puts "eco: setup before timing repair [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+catch {repair_timing -setup -setup_margin 0} message
+puts "eco: timing repair ended: $message"
+puts "eco: setup after timing repair [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
 foreach net $held { $net setDoNotTouch 0 }
 set restored 0
 dict for {name master} $masters {
@@ -328,7 +267,6 @@ dict for {name master} $masters {
     }
 }
 puts "eco: $restored start cells resized by the repair get their own master back"
-spread_new $eco_spread_bin_um $eco_spread_cap $eco_spread_reach
 legalize_new
 step_done repair
 

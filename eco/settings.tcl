@@ -8,7 +8,3 @@ set eco_patch_route_attempts 4
 set eco_patch_retry_reach 5.0
 # patch rounds, in the order that make applies eco/mover_error.patch and eco/register_guard.patch to the sources
 set eco_rounds {answers guard}
-# spreading of the new cells: bin size (um), the share of a bin's area that cells may fill, and the reach in bins
-set eco_spread_bin_um 10.0
-set eco_spread_cap 0.72
-set eco_spread_reach 4

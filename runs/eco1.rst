@@ -38,6 +38,9 @@ Trials
    * - eco1-7
      - As eco1-6, keeping the wires of nets that only lost pins
      - 3,827 nets rerouted. Stopped in detailed routing to free the machine.
+   * - eco1-8
+     - As eco1-6 without the spreading, and with a setup repair of the new nets on placement estimates after their electrical repair
+     - Setup on placement estimates -538.2 ps before the timing repair (eco1-rt, with the spreading: -1,192.2 ps) and -120.9 ps after it, when it stopped on a held net (ODB-0372). 48 start cells that it resized got their own masters back, and 3,988 nets were rerouted. The router started from 47,628 markers after its first pass (eco1-6: 68,642). It had 16,896 after its second pass and 13,769 after its third, where eco1-6 had 22,265 and 17,637, and it was stopped there, since it would not end clean.
 
 Cause of the setup miss
 -----------------------
@@ -76,6 +79,6 @@ Cause of the routing miss
 
    Trial eco1-6: the patch's cells in red, the router's markers in blue, macros in green (``make eco1-map``, eco/patch_map.py).
 
-The new cells connect to the registers of the tracker entries, which fill the north middle of the core to about 75% with release 1.2's cells alone. Placed at the centre of their connections, the new cells brought the densest bin to 83% (eco1-3), and the markers gathered there. Moved to bins with room (eco1-6), they lengthen their nets, which still end in the full region, and the router starts from more than twice the markers. Each trial's router lost about a tenth of its markers a pass from the fourth pass on. The patch is also larger than the change: 1,699 cells for a synthesized growth of 769, because the planner finds few cut points where the resynthesized tracker and register file differ in structure from the database.
+The new cells connect to the registers of the tracker entries, which fill the north middle of the core to about 75% with release 1.2's cells alone. Placed at the centre of their connections, the new cells brought the densest bin to 83% (eco1-3), and the markers gathered there. Moved to bins with room (eco1-6), they lengthen their nets, which still end in the full region, and the router starts from more than twice the markers, so eco/patch.tcl no longer spreads them (eco1-8). Each trial's router lost about a tenth of its markers a pass from the fourth pass on. The patch is also larger than the change: 1,699 cells for a synthesized growth of 769, because the planner finds few cut points where the resynthesized tracker and register file differ in structure from the database.
 
 Still to do: a smaller patch (fewer rewired nets in the tracker region), a route that converges, then the flow's ECO stage, the final stage and a sign-off run of signoff/hix_eco1.toml, with a ``--record`` run for its figures in runs/signoff.csv.

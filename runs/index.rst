@@ -712,6 +712,13 @@ These runs apply the mover-error ECO to rel-16's final database (make eco1). Sla
      - not timed
      - stopped in detailed routing
      - :doc:`eco1`
+   * - eco1-8
+     - as eco1-6 without spreading, setup repair of the new nets before routing
+     - not kept
+     - 3,988 taken out
+     - -538.2 to -120.9 (placement estimates)
+     - 13,769 router markers after the third pass, stopped
+     - :doc:`eco1`
 
 Sign-off trials
 ---------------
