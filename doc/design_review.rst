@@ -206,7 +206,7 @@ pending. The row is corrected above. The fourth showed a fault in a variant of i
 Review of the mover-error change
 --------------------------------
 
-The ECO that answers requests on a bucket stopped by a mover error (eco/mover_error.patch, release 1.3) was read against the requirements, the plan, the interface specification and its ordering rules by one reviewer who had no part in it. The reviewer worked the cases below through the patched RTL and showed each finding in a simulation of the patched testbench. Each finding then became a case of bench run test=errors on the patched sources, which fails on the input named in the last column.
+The ECO that answers requests on a bucket stopped by a mover error (eco/mover_error.patch, release 1.3) was read against the requirements, the plan, the interface specification and its ordering rules in a review separate from its design. The cases below were worked through the patched RTL, and each finding was shown in a simulation of the patched testbench. Each finding then became a case of bench run test=errors on the patched sources, which fails on the input named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -231,5 +231,12 @@ The ECO that answers requests on a bucket stopped by a mover error (eco/mover_er
      - Minor
      - The specification names every bucket at or above the saved cursor, and says that a flush before ``rst_n`` saves only the lines still in the cache. The behaviour is that of release 1.2.
      - Bench run test=errors, case of a dirty line at recovery: the insert on bucket 21 answers NOT_FOUND after the restore and after the second split, and a flushed insert on bucket 100 still hits.
+   * - EC-4
+     - After the error-first choice of the replay offer was registered a cycle ahead (trial eco1-11), the specification gave a request behind the answer of a failed fill as the case that takes the priority a cycle late. Such a request becomes eligible when the fill's entry leaves its wait mask, which the registered terms already cover, so it takes the priority at once.
+     - Minor
+     - The specification names the case that can be late: a request that the last pipeline stage leaves waiting with its error bit set and nothing to wait for. No bench input reaches it, and the bound holds either way.
+     - Bench runs with a monitor for an entry that becomes error-eligible without the registered choice naming it: no such cycle in ten runs, the errors run among them, which keeps the choice set for 445 cycles. With the combinational choice, the errors run gives the same answer lines and figures (95 and 30 cycles).
 
-The other cases asked for in the review held. An ERROR answer cannot race a replay of its own line, because an entry held in the window is never offered and the wait masks keep the order on the line; this was worked by reading, and the closest bench case replays lookups and fills of other sets while the answers go out. A request accepted in the error response's own cycle, a bucket below the cursor that stopped in flight, a fill error and a mover error on one line, and ``rst_n`` while the answers go out are cases of bench run test=errors that pass on the patched sources. The assertions that a stop never meets a claim of the probe head held in the reviewer's runs with assertions enabled.
+The other cases asked for in the review held. An ERROR answer cannot race a replay of its own line, because an entry held in the window is never offered and the wait masks keep the order on the line; this was worked by reading, and the closest bench case replays lookups and fills of other sets while the answers go out. A request accepted in the error response's own cycle, a bucket below the cursor that stopped in flight, a fill error and a mover error on one line, and ``rst_n`` while the answers go out are cases of bench run test=errors that pass on the patched sources. The assertions that a stop never meets a claim of the probe head held in those runs with assertions enabled.
+
+The registered choice itself was read and simulated in the same way. Every term that can take a waiting entry out of the error-eligible state before the next cycle is among the choice's inputs, or changes only entries that are not waiting, so the choice never names an entry that has been taken, freed, reparked or reset. The entry loaded into the offer register in the same cycle can still be named, and the offer register's guard against a second take drops it, as it did before. The two new assertions fire on small mutants of the logic that they guard: the term for the offered entry left out, the freed-entry term a cycle early, and the second-take guard removed. The timing of the new paths, the scan and clock gating of its 17 flops and an 8-entry build were not part of this review.

@@ -62,12 +62,19 @@ $(ECO_DIR)/guard/synth.v: $(ECO_DIR)/guard-synth.sum
 	$(call eco_run,synth-guard,env HIX_BUILD=$(ECO_DIR)/guard HIX_RTL="$(ECO_RTL)" yosys -c flow/synth.tcl)
 
 # netlist patch, placement of the new cells and their routing on release 1.2's final database
-$(ECO_DIR)/drt.sum: $(FLOW_DIR)/final.odb $(FLOW_DIR)/synth.v $(ECO_DIR)/answers/synth.v $(ECO_DIR)/guard/synth.v eco/patch.tcl \
+$(ECO_DIR)/patch.sum: $(FLOW_DIR)/final.odb $(FLOW_DIR)/synth.v $(ECO_DIR)/answers/synth.v $(ECO_DIR)/guard/synth.v eco/patch.tcl \
     eco/netlist_patch.py eco/settings.tcl flow/seams.py flow/setup.tcl $(SETTINGS) flow/settings/route.tcl \
     | $(ECO_PYTHON)
-$(ECO_DIR)/drt.odb: $(ECO_DIR)/drt.sum
+$(ECO_DIR)/patch.odb: $(ECO_DIR)/patch.sum
 	$(call eco_run,seams-base,env HIX_BUILD=$(FLOW_DIR) openroad -python -exit flow/seams.py final $(ECO_DIR)/seams.txt)
 	$(call eco_run,patch,env $(ECO_ENV) $(OPENROAD) eco/patch.tcl)
+
+$(ECO_REPORTS) $(ECO_DIR)/netlist.v: $(ECO_DIR)/patch.odb ;
+
+# detailed route of the patch, from the patched database after its global route
+$(ECO_DIR)/drt.sum: $(ECO_DIR)/patch.odb eco/route.tcl eco/settings.tcl flow/setup.tcl $(SETTINGS) flow/settings/route.tcl
+$(ECO_DIR)/drt.odb: $(ECO_DIR)/drt.sum
+	$(call eco_run,route,env HIX_BUILD=$(ECO_DIR) $(OPENROAD) eco/route.tcl)
 
 # repair by the flow's own ECO stage, on parasitics extracted from the patched layout
 $(ECO_DIR)/eco.sum: $(ECO_DIR)/drt.odb flow/eco.tcl flow/extract.tcl flow/seams.py $(LATE) flow/settings/route.tcl \

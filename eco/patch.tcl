@@ -173,9 +173,11 @@ foreach round $eco_rounds {
     set work $build_dir/$round
     set lost {}
     dump_database $work/database.dump
+    set assumptions {}
+    foreach assumption [dict get $eco_assume $round] { lappend assumptions --assume $assumption }
     exec $python eco/netlist_patch.py plan --dump $work/database.dump --base-synth $previous \
         --new-synth $work/synth.v --kit $kit_dir --out $work --prefix eco1_$round \
-        --core [$core xMin] [$core yMin] [$core xMax] [$core yMax] >@ stdout 2>@ stderr
+        --core [$core xMin] [$core yMin] [$core xMax] [$core yMax] {*}$assumptions >@ stdout 2>@ stderr
     source $work/eco_patch.tcl
     sweep_dead $work/sweep.txt
     exec $python eco/netlist_patch.py report --plan $work/eco_plan.json --sweep $work/sweep.txt \
@@ -299,35 +301,4 @@ puts "eco: [dict size $changed] nets rerouted"
 global_route -end_incremental -congestion_report_file $build_dir/patch.congestion.rpt
 step_done global_route
 
-set_thread_count $drt_threads
-set attempts 0
-while {[catch {detailed_route -output_drc $build_dir/drt.drc.rpt -droute_end_iter $eco_patch_end_iteration -verbose 1} message]} {
-    incr attempts
-    puts "eco: routing attempt $attempts failed: $message"
-    if {$attempts >= $eco_patch_route_attempts || ![regexp {DRT-1231} $message]} { error "eco: routing of the patch failed" }
-
-    # A pin without access point: the wires of every net on the cells around it are taken out.
-    set log [open $build_dir/patch.log r]
-    set text [read $log]
-    close $log
-    foreach {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-        set cut [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-        if {$inst eq "NULL"} continue
-        set box [$inst getBBox]
-        set reach [dbu $eco_patch_retry_reach]
-        foreach other [$block getInsts] {
-            set near [$other getBBox]
-            if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
-                [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} continue
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            }
-        }
-    }
-}
-step_done detailed_route
-check_antennas -report_file $build_dir/drt.antenna.rpt
-rename_nets_apart
-save_stage drt
+save_stage patch

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 73f361f..01735ff 100644
+index a32da5f..cc9c500 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -248,6 +248,8 @@ A request that waits in the mover window on a stopped bucket is answered ERROR w
@@ -13,7 +13,7 @@ index 73f361f..01735ff 100644
  
 @@ -268,7 +270,11 @@ With ``rsp_ready`` held high, a request held on a stopped bucket is answered wit
  
- An entry with its error bit set is offered ahead of installs and of other replays, lowest entry first. Installs and other replays therefore wait only while ERROR answers are offered, and they delay an answer only as in the fifth step. The terms add up to TRACKER_ENTRIES + 7 + 12k cycles from the error response for the k-th answer. A request accepted later takes 6 cycles from acceptance to its tracker entry in place of the first term, which accounts for the other 2 cycles of T(k). An ERROR answer on another bucket, including one behind a failed fill, is offered first if its entry is lower and delays the request by at most 4 cycles, which is why k counts every ERROR answer. Replays have the first priority in arbitration, so new requests do not delay them, and with ``rsp_ready`` high the response queue always has room.
+ An entry with its error bit set is offered ahead of installs and of other replays, lowest entry first. Installs and other replays therefore wait only while ERROR answers are offered, and they delay an answer only as in the fifth step. A request that the last pipeline stage leaves waiting with its error bit set and nothing to wait for takes this priority one cycle after it becomes eligible, so one install or replay can be offered ahead of it. The terms add up to TRACKER_ENTRIES + 7 + 12k cycles from the error response for the k-th answer. A request accepted later takes 6 cycles from acceptance to its tracker entry in place of the first term, which accounts for the other 2 cycles of T(k). An ERROR answer on another bucket, including one behind a failed fill, is offered first if its entry is lower and delays the request by at most 4 cycles, which is why k counts every ERROR answer. Replays have the first priority in arbitration, so new requests do not delay them, and with ``rsp_ready`` high the response queue always has room.
  
 -Recovery is by ``rst_n``: software saves ``CURSOR``, pulses ``rst_n``, and restores the resize as below, and the mover then starts again from the saved cursor. A request that is not yet answered when ``rst_n`` is asserted is lost without a response. A dirty line that the mover's probe took from the cache for the failed bucket is lost too, because the reset empties the cache and the line was not written to DRAM.
 +The stop lasts until ``rst_n``. ``RESIZE_START`` is refused while the resize is active, ``RESIZE_COMMIT`` needs a cursor that can no longer be reached, and writes of ``GEOMETRY``, the bases and ``CURSOR`` are refused with ``PSLVERR`` even after a flush has set ``DRAINED`` and ``CACHE_EMPTY``. No register write can therefore open a stopped bucket to requests again.

@@ -8,3 +8,9 @@ set eco_patch_route_attempts 4
 set eco_patch_retry_reach 5.0
 # patch rounds, in the order that make applies eco/mover_error.patch and eco/register_guard.patch to the sources
 set eco_rounds {answers guard}
+# register values under which each round's change is off, for the planner's substitution (eco/netlist_patch.py
+# --assume): with no entry's error bit set, no answer pending and no registered error-first choice, the tracker's
+# offer and replay logic are those of release 1.2; with the mover not stopped, so is the register guard
+set eco_assume [dict create \
+    answers {{u_tracker\.error\[\d+\]=0} {u_tracker\.answer_parked=0} {u_tracker\.error_found=0}} \
+    guard {{u_mover\.stopped=0}}]

@@ -41,6 +41,18 @@ Trials
    * - eco1-8
      - As eco1-6 without the spreading, and with a setup repair of the new nets on placement estimates after their electrical repair
      - Setup on placement estimates -538.2 ps before the timing repair (eco1-rt, with the spreading: -1,192.2 ps) and -120.9 ps after it, when it stopped on a held net (ODB-0372). 48 start cells that it resized got their own masters back, and 3,988 nets were rerouted. The router started from 47,628 markers after its first pass (eco1-6: 68,642). It had 16,896 after its second pass and 13,769 after its third, where eco1-6 had 22,265 and 17,637, and it was stopped there, since it would not end clean.
+   * - eco1-9
+     - As eco1-8, with the planner's substitution: nets of the new netlist that equal a database net once the change is off (no error bit set, no answer pending) stand for it, so that the database's cones above them are kept. The patch is saved after its global route, and eco/route.tcl routes it
+     - Answers 689 cells added and 138 removed (1,203 and 917 in eco1-6), with 83 pins rewired (1,044), because the 133-bit replay mux and its select buffers stay and only their roots take the new offer function. Guard 488 added and 342 removed. Setup on placement estimates -296.8 ps before the timing repair and -89.6 ps after it (ODB-0372), 2,267 nets rerouted. The router went from 27,341 markers after its first pass to 1,617 after its ninth, four fifths of them in the 10 um bins at (70 to 90, 140 to 160) um. The flow's ECO stage started at -299.2 ps (TNS -67.2 ns), on a path from the mover's stop flop through 11 copied cells of the register guard, and reached -39.9 ps after six threshold-voltage passes, when it was stopped.
+   * - eco1-10
+     - As eco1-9, with a guard that the mover's stop flop closes built as one AND or OR gate on the database net that it gates, shared by every cone that needs it
+     - Guard 361 cells added and 192 removed, 53 functions built on a database net, 2,074 nets rerouted. The router went from 19,492 markers to 877 after its ninth pass, in the same bins.
+   * - rr-1
+     - On eco1-10's routed database, the wires of the 3,650 signal nets with a pin within 3 um of a marker taken out and routed again from their guides
+     - 16,537 markers after the first pass and 1,000 after the sixth, no better than before, so eco/route.tcl does not do this.
+   * - eco1-11
+     - As eco1-10, with the error-first choice of the replay offer registered a cycle ahead (eco/mover_error.patch), so that the offer register's input is release 1.2's select behind one 2:1 mux, and the registered choice assumed empty for the substitution
+     - Function checks on the patched sources (as eco1-func): 5 passed, with the same figures. Answers 995 cells and 30 registers added (the 17 new ones hold the choice) and 181 removed, guard 438 added and 215 removed. Setup on placement estimates -206.2 ps before the timing repair and +1.8 ps after it, which ran to its end, and 2,815 nets rerouted. Stopped in routing for eco1-12.
 
 Cause of the setup miss
 -----------------------
