@@ -227,6 +227,87 @@ proc legalize_new {} {
         if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
     }
 }
+# spreading
+# The patch's cells gather where their nets meet: in trials eco1-9 and eco1-10, 148 of the 676 cells of the
+# answers lay in one 17 by 19 um window of the tracker, where four fifths of the router's markers stayed. With a
+# share set, a bin takes new cells up to that share of its area, and a new cell over it moves to the nearest bin
+# within reach that stays under both the share and a cap on all its cells. Trial eco1-13 routed to 216 markers
+# so, but missed setup by 882.6 ps before repair on the moved cells' long wires, so the share is 0 (off).
+proc spread_new {bin_um share cap reach} {
+    global block start_cells core
+    set bin [dbu $bin_um]
+    set left [$core xMin]
+    set bottom [$core yMin]
+    set columns [expr {([$core xMax] - $left + $bin - 1) / $bin}]
+    set rows [expr {([$core yMax] - $bottom + $bin - 1) / $bin}]
+    for {set i 0} {$i < $columns} {incr i} {
+        for {set j 0} {$j < $rows} {incr j} {
+            set width [expr {min($left + ($i + 1) * $bin, [$core xMax]) - ($left + $i * $bin)}]
+            set height [expr {min($bottom + ($j + 1) * $bin, [$core yMax]) - ($bottom + $j * $bin)}]
+            set size($i,$j) [expr {double($width) * $height}]
+            set used($i,$j) 0.0
+            set fresh_used($i,$j) 0.0
+            set arrived($i,$j) 0
+        }
+    }
+    set fresh {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set new [expr {![dict exists $start_cells [$inst getName]]}]
+        if {$new} { lappend fresh [$inst getName] }
+        for {set i [expr {max(0, ([$box xMin] - $left) / $bin)}]} {$i <= min($columns - 1, ([$box xMax] - $left) / $bin)} {incr i} {
+            for {set j [expr {max(0, ([$box yMin] - $bottom) / $bin)}]} {$j <= min($rows - 1, ([$box yMax] - $bottom) / $bin)} {incr j} {
+                set width [expr {min([$box xMax], $left + ($i + 1) * $bin) - max([$box xMin], $left + $i * $bin)}]
+                set height [expr {min([$box yMax], $bottom + ($j + 1) * $bin) - max([$box yMin], $bottom + $j * $bin)}]
+                if {$width > 0 && $height > 0} {
+                    set used($i,$j) [expr {$used($i,$j) + double($width) * $height}]
+                    if {$new} { set fresh_used($i,$j) [expr {$fresh_used($i,$j) + double($width) * $height}] }
+                }
+            }
+        }
+    }
+    set moved 0
+    foreach name [lsort $fresh] {
+        set inst [$block findInst $name]
+        set box [$inst getBBox]
+        set area [expr {double([$box getDX]) * [$box getDY]}]
+        set i [expr {min($columns - 1, max(0, (([$box xMin] + [$box xMax]) / 2 - $left) / $bin))}]
+        set j [expr {min($rows - 1, max(0, (([$box yMin] + [$box yMax]) / 2 - $bottom) / $bin))}]
+        if {$fresh_used($i,$j) <= $size($i,$j) * $share} continue
+        set best {}
+        for {set ring 1} {$ring <= $reach && $best eq ""} {incr ring} {
+            for {set di -$ring} {$di <= $ring} {incr di} {
+                for {set dj -$ring} {$dj <= $ring} {incr dj} {
+                    if {max(abs($di), abs($dj)) != $ring} continue
+                    set a [expr {$i + $di}]
+                    set b [expr {$j + $dj}]
+                    if {$a < 0 || $b < 0 || $a >= $columns || $b >= $rows} continue
+                    if {$fresh_used($a,$b) + $area > $size($a,$b) * $share} continue
+                    if {$used($a,$b) + $area > $size($a,$b) * $cap} continue
+                    set distance [expr {abs($di) + abs($dj)}]
+                    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $a $b] }
+                }
+            }
+        }
+        if {$best eq ""} continue
+        lassign $best distance a b
+        foreach {x y sign} [list $i $j -1 $a $b 1] {
+            set used($x,$y) [expr {$used($x,$y) + $sign * $area}]
+            set fresh_used($x,$y) [expr {$fresh_used($x,$y) + $sign * $area}]
+        }
+        # Cells moved to one bin are set apart over its area, because the legalizer packs cells set on one point
+        # into a cluster (trial eco1-13: 136 of its 216 markers on one such cluster).
+        incr arrived($a,$b)
+        set u [expr {fmod($arrived($a,$b) * 0.6180339887, 1.0)}]
+        set v [expr {fmod($arrived($a,$b) * 0.7548776662, 1.0)}]
+        $inst setLocation [expr {$left + $a * $bin + round($u * ($bin - [$box getDX]))}] \
+            [expr {$bottom + $b * $bin + round($v * ($bin - [$box getDY]))}]
+        incr moved
+    }
+    puts "eco: $moved new cells moved to bins under [expr {round($share * 100)}]% of new cells and [expr {round($cap * 100)}]% in all"
+}
+
+if {$eco_spread_share > 0} { spread_new $eco_spread_bin_um $eco_spread_share $eco_spread_cap $eco_spread_reach }
 legalize_new
 step_done placement
 

@@ -52,7 +52,16 @@ Trials
      - 16,537 markers after the first pass and 1,000 after the sixth, no better than before, so eco/route.tcl does not do this.
    * - eco1-11
      - As eco1-10, with the error-first choice of the replay offer registered a cycle ahead (eco/mover_error.patch), so that the offer register's input is release 1.2's select behind one 2:1 mux, and the registered choice assumed empty for the substitution
-     - Function checks on the patched sources (as eco1-func): 5 passed, with the same figures. Answers 995 cells and 30 registers added (the 17 new ones hold the choice) and 181 removed, guard 438 added and 215 removed. Setup on placement estimates -206.2 ps before the timing repair and +1.8 ps after it, which ran to its end, and 2,815 nets rerouted. Stopped in routing for eco1-12.
+     - Function checks on the patched sources (as eco1-func): 5 passed, with the same figures. Answers 995 cells added, 30 of them registers (17 hold the choice), and 181 removed, guard 438 added and 215 removed. Setup on placement estimates -206.2 ps before the timing repair and +1.8 ps after it, which ran to its end, and 2,815 nets rerouted. Stopped in routing for eco1-12.
+   * - eco1-12
+     - As eco1-11, with the specification's late case corrected (review EC-4)
+     - The same patch. The router went from 33,466 markers after its first pass to 1,736 after its eighth, in the window of eco1-9, and was stopped there.
+   * - eco1-13
+     - As eco1-12, with the new cells spread: a bin of 10 um takes new cells up to 3% of its area, and a cell over that moves to the nearest bin within 30 um that stays under 3% of new cells and 85% in all, at its centre
+     - 758 cells moved. Setup on placement estimates -535.2 ps before the timing repair and -38.7 ps after it (ODB-0372), 2,854 nets rerouted. The router went from 35,229 markers to 216 after its ninth pass, 136 of them in the bin at (80, 100) um. The flow's ECO stage started at -882.6 ps at SS (TNS -364.8 ns) and -192.5 ps at FF, and ended its threshold-voltage swaps at -563.9 ps, on nets of 50 to 80 fF that the moved cells drive or load.
+   * - eco1-14
+     - As eco1-13, with a share of 2%, a reach of 40 um, and the cells moved to a bin set apart over its area
+     - 938 cells moved. Setup on placement estimates -541.6 ps before the timing repair and -42.8 ps after it (ODB-0372), 2,890 nets rerouted. Its routing had not ended when this record was written.
 
 Cause of the setup miss
 -----------------------
@@ -93,4 +102,56 @@ Cause of the routing miss
 
 The new cells connect to the registers of the tracker entries, which fill the north middle of the core to about 75% with release 1.2's cells alone. Placed at the centre of their connections, the new cells brought the densest bin to 83% (eco1-3), and the markers gathered there. Moved to bins with room (eco1-6), they lengthen their nets, which still end in the full region, and the router starts from more than twice the markers, so eco/patch.tcl no longer spreads them (eco1-8). Each trial's router lost about a tenth of its markers a pass from the fourth pass on. The patch is also larger than the change: 1,699 cells for a synthesized growth of 769, because the planner finds few cut points where the resynthesized tracker and register file differ in structure from the database.
 
-Still to do: a smaller patch (fewer rewired nets in the tracker region), a route that converges, then the flow's ECO stage, the final stage and a sign-off run of signoff/hix_eco1.toml, with a ``--record`` run for its figures in runs/signoff.csv.
+A smaller patch
+---------------
+
+Most of eco1-6's cells rebuilt logic whose RTL did not change. The answers took 474 cells for the 133-bit replay mux, whose selects alone change, and the guard took about 470 cells to add one term to ``guard_open``. Two planner steps now keep that logic (plan, Engineering changes). A net of the new netlist whose function equals a database net once the change is off stands for that net. With no error bit set and no answer pending, the new offer selects are release 1.2's, so the mux and its select buffers stay and only their roots are driven anew. For the guard, a database net that only needs an AND or an OR with the mover's stop flop gets one gate. Registering the error-first choice (eco1-11) leaves release 1.2's select in place behind one 2:1 mux, which took the setup estimate before routing from -89.6 ps to +1.8 ps. The table gives the patch's size by round, as the planner reports it, before repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Answers added
+     - Answers removed
+     - Guard added
+     - Guard removed
+     - Nets rerouted ahead of the router
+   * - eco1-6
+     - 1,203
+     - 917
+     - 496
+     - 357
+     - 4,023
+   * - eco1-9
+     - 689
+     - 138
+     - 488
+     - 342
+     - 2,267
+   * - eco1-10
+     - 689
+     - 138
+     - 361
+     - 192
+     - 2,074
+   * - eco1-11 and eco1-12
+     - 995
+     - 181
+     - 438
+     - 215
+     - 2,815
+
+The guard round still copies 438 cells, because the synthesized register file has no net for the old ``guard_open``, and only 51 of its functions are built on a database net.
+
+Placement of the patch
+----------------------
+
+.. figure:: eco1-13_map.png
+   :width: 450
+   :alt: Cells of the patch and router markers on trial eco1-13's routed database
+
+   Trial eco1-13: the spread cells in red, the router's 216 markers in blue (``make eco1-map``).
+
+With the smaller patch, the markers of eco1-9, eco1-10 and eco1-12 gathered in one window at (70 to 90, 140 to 160) um, where 148 of the 676 cells of eco1-10's answers were placed. Rerouting every net near the markers from its guides (rr-1) ended where it started, so the window lacks tracks for the new wires rather than the router passes. Spreading the new cells to bins under 3% of new cells (eco1-13) routed to 216 markers, 136 of them on one bin whose moved cells the legalizer had packed around its centre, but the moved cells drive long wires with the smallest drives. The repair on placement estimates stopped at -38.7 ps (ODB-0372), and after routing the flow's ECO stage started at -882.6 ps and ended its swaps at -563.9 ps. Trial eco1-14 sets the moved cells apart over each bin's area, with a share of 2%. The stage keeps the spreading off (``eco_spread_share`` 0 in eco/settings.tcl) until a placement both routes and times.
+
+Still to do: a placement of the patch that routes clean and meets setup, then the flow's ECO stage, the final stage and a sign-off run of signoff/hix_eco1.toml, with a ``--record`` run for its figures in runs/signoff.csv.

@@ -719,6 +719,55 @@ These runs apply the mover-error ECO to rel-16's final database (make eco1). Sla
      - -538.2 to -120.9 (placement estimates)
      - 13,769 router markers after the third pass, stopped
      - :doc:`eco1`
+   * - eco1-9
+     - planner keeps cones above nets that equal new ones with the change off
+     - 1,177 / 480 planned
+     - 2,267 taken out
+     - -299.2
+     - 1,617 router markers
+     - :doc:`eco1`
+   * - eco1-10
+     - as eco1-9, guard term as one gate on the net it gates
+     - 1,050 / 330 planned
+     - 2,074 taken out
+     - not timed
+     - 877 router markers
+     - :doc:`eco1`
+   * - rr-1
+     - eco1-10's routed database, nets near the markers routed again
+     - as eco1-10
+     - 3,650 more taken out
+     - not timed
+     - 1,000 router markers after six passes
+     - :doc:`eco1`
+   * - eco1-11
+     - as eco1-10, error-first choice of the offer registered
+     - 1,433 / 396 planned
+     - 2,815 taken out
+     - -206.2 to +1.8 (placement estimates)
+     - stopped in routing
+     - :doc:`eco1`
+   * - eco1-12
+     - as eco1-11, specification text corrected
+     - 1,433 / 396 planned
+     - 2,815 taken out
+     - not timed
+     - 1,736 router markers after the eighth pass, stopped
+     - :doc:`eco1`
+   * - eco1-13
+     - as eco1-12, new cells spread to bins under 3% of new cells
+     - 1,433 / 396 planned
+     - 2,854 taken out
+     - -882.6
+     - 216 router markers
+     - :doc:`eco1`
+   * - eco1-14
+     - as eco1-13, share 2%, cells set apart in each bin
+     - 1,433 / 396 planned
+     - 2,890 taken out
+     - not timed
+     - routing not ended
+     - :doc:`eco1`
 
 Sign-off trials
 ---------------
