@@ -231,9 +231,10 @@ proc legalize_new {} {
 # The patch's cells gather where their nets meet: in trials eco1-9 and eco1-10, 148 of the 676 cells of the
 # answers lay in one 17 by 19 um window of the tracker, where four fifths of the router's markers stayed. With a
 # share set, a bin takes new cells up to that share of its area, and a new cell over it moves to the nearest bin
-# within reach that stays under both the share and a cap on all its cells. Trial eco1-13 routed to 216 markers
-# so, but missed setup by 882.6 ps before repair on the moved cells' long wires, so the share is 0 (off).
-proc spread_new {bin_um share cap reach} {
+# within reach that stays under both the share and a cap on all its cells. Trial eco1-13 moved every new cell so
+# and routed to 216 markers, but missed setup by 882.6 ps before repair on the moved cells' long wires, so only
+# cells with setup slack on the placement estimates move.
+proc spread_new {movable bin_um share cap reach} {
     global block start_cells core
     set bin [dbu $bin_um]
     set left [$core xMin]
@@ -267,7 +268,7 @@ proc spread_new {bin_um share cap reach} {
         }
     }
     set moved 0
-    foreach name [lsort $fresh] {
+    foreach name [lsort $movable] {
         set inst [$block findInst $name]
         set box [$inst getBBox]
         set area [expr {double([$box getDX]) * [$box getDY]}]
@@ -307,7 +308,6 @@ proc spread_new {bin_um share cap reach} {
     puts "eco: $moved new cells moved to bins under [expr {round($share * 100)}]% of new cells and [expr {round($cap * 100)}]% in all"
 }
 
-if {$eco_spread_share > 0} { spread_new $eco_spread_bin_um $eco_spread_share $eco_spread_cap $eco_spread_reach }
 legalize_new
 step_done placement
 
@@ -315,43 +315,90 @@ step_done placement
 # The copied cells come from a netlist without the buffers that placement adds, so a new register can drive
 # about a hundred loads directly. In trial eco1-3 the router left 1,591 markers, most of them around the loads
 # of two such nets. The new and reconnected nets are repaired on placement estimates, as the flow's placement
-# does, with every other net of the start database held. A start cell that the repair resizes gets its own
-# master back, because the kit gives every drive strength of a function one footprint (trial eco1-5: an
-# upsized buffer overlapped its neighbour), and a start cell must not move.
-read_constraints func
-set masters {}
-foreach inst [$block getInsts] { dict set masters [$inst getName] [$inst getMaster] }
-set held {}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $touched $name] && ![dict exists $created $name] && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend held $net
+# does, with every other net of the start database held. A start cell that the repair resizes to another width
+# gets its own master back, because the kit gives every drive strength of a function one footprint (trial eco1-5:
+# an upsized buffer overlapped its neighbour), and a start cell must not move. One of the same width, such as
+# another threshold voltage, keeps it. In trial eco1-16 the estimate went from +0.1 ps after the repair to
+# -120.6 ps once 23 start cells had their own masters back and the new cells were legalized.
+proc repair_new {with_timing} {
+    global block start_cells touched created
+    set masters {}
+    foreach inst [$block getInsts] { dict set masters [$inst getName] [$inst getMaster] }
+    set fresh {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_cells [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} { dict set fresh [$net getName] 1 }
+        }
     }
-}
-estimate_parasitics -placement
-repair_design
+    set held {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![dict exists $touched $name] && ![dict exists $created $name] && ![dict exists $fresh $name]
+            && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    estimate_parasitics -placement
+    repair_design
 
-# The copied cells have the smallest drive of their function, so setup is repaired on the same estimates. The
-# repair stops with ODB-0372 once a move would take a pin off a held net, and keeps what it did until then
-# (trial eco1-8: -538.2 to -120.9 ps).
-set_wire_rc -clock -layer M5
-puts "eco: setup before timing repair [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
-catch {repair_timing -setup -setup_margin 0} message
-puts "eco: timing repair ended: $message"
-puts "eco: setup after timing repair [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
-foreach net $held { $net setDoNotTouch 0 }
-set restored 0
-dict for {name master} $masters {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [$inst getMaster] ne $master && [dict exists $start_cells $name]} {
+    # The copied cells have the smallest drive of their function, so setup is repaired on the same estimates.
+    # The repair stops with ODB-0372 once a move would take a pin off a held net, and keeps what it did until
+    # then (trial eco1-8: -538.2 to -120.9 ps).
+    if {$with_timing} {
+        set_wire_rc -clock -layer M5
+        puts "eco: setup before timing repair [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+        catch {repair_timing -setup -setup_margin 0} message
+        puts "eco: timing repair ended: $message"
+        puts "eco: setup after timing repair [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+    }
+    foreach net $held { $net setDoNotTouch 0 }
+    set restored 0
+    set resized 0
+    dict for {name master} $masters {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst getMaster] eq $master || ![dict exists $start_cells $name]} continue
+        if {[[$inst getMaster] getWidth] == [$master getWidth]} {
+            incr resized
+            continue
+        }
         $inst swapMaster $master
         incr restored
     }
+    puts "eco: $resized start cells resized in place, $restored of another width get their own master back"
+    legalize_new
 }
-puts "eco: $restored start cells resized by the repair get their own master back"
-legalize_new
+
+read_constraints func
+repair_new 1
 step_done repair
+
+# Only gates with slack on the estimates move, since a register moved away from its clock leaf would move its
+# clock arrival, and the nets of the moved gates are repaired again (trial eco1-15: -126.9 ps on the
+# estimates after spreading without a second timing repair).
+if {$eco_spread_share > 0} {
+    set movable {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_cells [$inst getName]] || [[$inst getMaster] isSequential]} continue
+        set worst {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq "NULL" || $pin eq ""} continue
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} { set worst $slack }
+        }
+        if {$worst ne "" && $worst > $eco_spread_slack_ps} { lappend movable [$inst getName] }
+    }
+    puts "eco: [llength $movable] new cells with more than $eco_spread_slack_ps ps of setup slack may move"
+    spread_new $movable $eco_spread_bin_um $eco_spread_share $eco_spread_cap $eco_spread_reach
+    legalize_new
+    repair_new 1
+    puts "eco: setup after spreading [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+    step_done spreading
+}
 
 # routing
 # The wires of every net that the patch created or reconnected, or that reaches a new cell, are taken out, and

@@ -15,8 +15,10 @@ set eco_assume [dict create \
     answers {{u_tracker\.error\[\d+\]=0} {u_tracker\.answer_parked=0} {u_tracker\.error_found=0}} \
     guard {{u_mover\.stopped=0}}]
 # spreading of the new cells (eco/patch.tcl): share of a bin's area that new cells may take (0: no spreading),
-# bin (um), cap on all the cells of a bin, and reach in bins (trials eco1-13 and eco1-14)
+# setup slack on placement estimates that a cell needs to move, bin (um), cap on all the cells of a bin, and
+# reach in bins (trials eco1-13 to eco1-15)
 set eco_spread_share 0
+set eco_spread_slack_ps 400
 set eco_spread_bin_um 10.0
 set eco_spread_cap 0.85
 set eco_spread_reach 3

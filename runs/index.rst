@@ -765,8 +765,29 @@ These runs apply the mover-error ECO to rel-16's final database (make eco1). Sla
      - as eco1-13, share 2%, cells set apart in each bin
      - 1,433 / 396 planned
      - 2,890 taken out
-     - not timed
-     - routing not ended
+     - -541.6 to -42.8 (placement estimates)
+     - stopped before routing
+     - :doc:`eco1`
+   * - eco1-15
+     - as eco1-12, gates over 250 ps of slack spread
+     - 1,433 / 396 planned
+     - not routed
+     - +1.8 to -126.9 (placement estimates)
+     - stopped before routing
+     - :doc:`eco1`
+   * - eco1-16
+     - gates over 400 ps of slack spread, timing repaired again
+     - 1,433 / 396 planned
+     - 2,820 taken out
+     - -120.6 (placement estimates)
+     - stopped in routing
+     - :doc:`eco1`
+   * - eco1-17
+     - as eco1-16, resized start cells of the same width kept
+     - 1,433 / 396 planned
+     - 2,820 taken out
+     - -180.6 (+5.0 after the flow's swaps)
+     - 1,872 router markers
      - :doc:`eco1`
 
 Sign-off trials
