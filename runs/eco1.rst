@@ -70,7 +70,7 @@ Trials
      - 225 gates could move and 135 moved. The second repair took the estimate from -128.0 ps to +0.1 ps, and it was -120.6 ps once 23 start cells that the repair had resized had their own masters back and the new cells were legalized, 2,820 nets rerouted. Stopped in routing for eco1-17, whose estimates were the same.
    * - eco1-17
      - As eco1-16, with start cells that the repair resizes within their width kept at the new size
-     - 25 start cells resized in place and 2 restored in the first repair, 1 and 5 in the second, with the estimates of eco1-16 and 2,820 nets rerouted. The router went from 37,051 markers to 1,872 after its ninth pass, most of them now in the bins at (70 to 90, 110 to 130) um. The extracted database missed setup by 180.6 ps at SS (TNS -47.3 ns) and hold by 10.3 ps at FF before the flow's ECO stage, whose threshold-voltage swaps reached +5.0 ps at SS in three passes. The flow's ECO stage was still routing when this record was written.
+     - 25 start cells resized in place and 2 restored in the first repair, 1 and 5 in the second, with the estimates of eco1-16 and 2,820 nets rerouted. The router went from 37,051 markers to 1,872 after its ninth pass, most of them now in the bins at (70 to 90, 110 to 130) um. The extracted database missed setup by 180.6 ps at SS (TNS -47.3 ns) and hold by 10.3 ps at FF before the flow's ECO stage, whose threshold-voltage swaps reached +5.0 ps at SS in three passes. The stage then inserted 572 hold buffers, rerouted 1,680 nets and left 810 markers.
 
 Cause of the setup miss
 -----------------------
@@ -161,6 +161,12 @@ Placement of the patch
 
    Trial eco1-13: the spread cells in red, the router's 216 markers in blue (``make eco1-map``).
 
-With the smaller patch, the markers of eco1-9, eco1-10 and eco1-12 gathered in one window at (70 to 90, 140 to 160) um, where 148 of the 676 cells of eco1-10's answers were placed. Rerouting every net near the markers from its guides (rr-1) ended where it started, so the window lacks tracks for the new wires rather than the router passes. Spreading the new cells to bins under 3% of new cells (eco1-13) routed to 216 markers, 136 of them on one bin whose moved cells the legalizer had packed around its centre, but the moved cells drive long wires with the smallest drives. The repair on placement estimates stopped at -38.7 ps (ODB-0372), and after routing the flow's ECO stage started at -882.6 ps and ended its swaps at -563.9 ps. Moving only the gates with more than 400 ps of slack, set apart over each bin's area, and repairing timing again (eco1-16 and eco1-17) kept the layout within reach of the flow's ECO stage, which met setup at SS after its swaps in eco1-17, but 135 moved gates did not relieve the window, and the router left 1,872 markers. The stage keeps the spreading off (``eco_spread_share`` 0 in eco/settings.tcl) until a placement both routes and times.
+With the smaller patch, the markers of eco1-9, eco1-10 and eco1-12 gathered in one window at (70 to 90, 140 to 160) um, where 148 of the 676 cells of eco1-10's answers were placed. Rerouting every net near the markers from its guides (rr-1) ended where it started, so the window lacks tracks for the new wires rather than the router passes. Spreading the new cells to bins under 3% of new cells (eco1-13) routed to 216 markers, 136 of them on one bin whose moved cells the legalizer had packed around its centre, but the moved cells drive long wires with the smallest drives. The repair on placement estimates stopped at -38.7 ps (ODB-0372), and after routing the flow's ECO stage started at -882.6 ps and ended its swaps at -563.9 ps. Moving only the gates with more than 400 ps of slack, set apart over each bin's area, and repairing timing again (eco1-16 and eco1-17) kept the layout within reach of the flow's ECO stage, which met setup at SS after its swaps in eco1-17, but 135 moved gates did not relieve the window: the router left 1,872 markers, and 810 stayed after the flow's ECO stage. The stage keeps the spreading off (``eco_spread_share`` 0 in eco/settings.tcl) until a placement both routes and times. With it off, the stage is that of eco1-12 with the resized start cells of eco1-17 kept, which has not been routed as such.
+
+.. figure:: eco1-17_map.png
+   :width: 450
+   :alt: Cells of the patch and router markers on trial eco1-17's routed database
+
+   Trial eco1-17: the patch's cells in red and the router's 1,872 markers in blue, which lie on the two clusters of new cells in the tracker (``make eco1-map``).
 
 Still to do: a placement of the patch that routes clean and meets setup, for example by moving more of the gates with slack, or by moving start cells out of the window with each listed as a [frozen] exception, then the flow's ECO stage, the final stage and a sign-off run of signoff/hix_eco1.toml, with a ``--record`` run for its figures in runs/signoff.csv.

@@ -787,7 +787,7 @@ These runs apply the mover-error ECO to rel-16's final database (make eco1). Sla
      - 1,433 / 396 planned
      - 2,820 taken out
      - -180.6 (+5.0 after the flow's swaps)
-     - 1,872 router markers
+     - 1,872 router markers, 810 after the flow's ECO stage
      - :doc:`eco1`
 
 Sign-off trials
