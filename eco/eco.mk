@@ -10,7 +10,8 @@ ECO_CONFIG := signoff/hix_eco1.toml
 ECO_REPORTS := $(ECO_DIR)/patch-answers.rpt $(ECO_DIR)/patch-guard.rpt
 ECO_ENV := HIX_BUILD=$(ECO_DIR) HIX_ECO_BASE=$(FLOW_DIR) HIX_ECO_PYTHON=$(ECO_PYTHON)
 
-.PHONY: eco1 eco1-sources eco1-synth eco1-route eco1-handoff eco1-own-checks eco1-model eco1-frozen eco1-map
+.PHONY: eco1 eco1-sources eco1-synth eco1-route eco1-handoff eco1-own-checks eco1-model eco1-frozen eco1-map \
+    eco1-guides-bad
 
 eco1: $(ECO_DIR)/final.gds
 eco1-sources: $(ECO_DIR)/sources.done
@@ -62,7 +63,7 @@ $(ECO_DIR)/guard/synth.v: $(ECO_DIR)/guard-synth.sum
 	$(call eco_run,synth-guard,env HIX_BUILD=$(ECO_DIR)/guard HIX_RTL="$(ECO_RTL)" yosys -c flow/synth.tcl)
 
 # netlist patch, placement of the new cells and their routing on release 1.2's final database
-$(ECO_DIR)/patch.sum: $(FLOW_DIR)/final.odb $(FLOW_DIR)/synth.v $(ECO_DIR)/answers/synth.v $(ECO_DIR)/guard/synth.v eco/patch.tcl \
+$(ECO_DIR)/patch.sum: $(FLOW_DIR)/final.odb $(FLOW_DIR)/synth.v $(ECO_DIR)/answers/synth.v $(ECO_DIR)/guard/synth.v eco/patch.tcl eco/guides.tcl \
     eco/netlist_patch.py eco/settings.tcl flow/seams.py flow/setup.tcl $(SETTINGS) flow/settings/route.tcl \
     | $(ECO_PYTHON)
 $(ECO_DIR)/patch.odb: $(ECO_DIR)/patch.sum
@@ -76,13 +77,14 @@ $(ECO_DIR)/drt.sum: $(ECO_DIR)/patch.odb eco/route.tcl eco/settings.tcl flow/set
 $(ECO_DIR)/drt.odb: $(ECO_DIR)/drt.sum
 	$(call eco_run,route,env HIX_BUILD=$(ECO_DIR) $(OPENROAD) eco/route.tcl)
 
-# repair by the flow's own ECO stage, on parasitics extracted from the patched layout
-$(ECO_DIR)/eco.sum: $(ECO_DIR)/drt.odb flow/eco.tcl flow/extract.tcl flow/seams.py $(LATE) flow/settings/route.tcl \
+# repair by the flow's own ECO stage, on parasitics extracted from the patched layout, with the cells of release
+# 1.2 held in place (eco/repair.tcl)
+$(ECO_DIR)/eco.sum: $(ECO_DIR)/drt.odb eco/repair.tcl flow/eco.tcl flow/extract.tcl flow/seams.py $(LATE) flow/settings/route.tcl \
     flow/settings/eco.tcl $(wildcard constraints/*.sdc)
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.sum
 	$(call eco_run,extract-drt,env HIX_BUILD=$(ECO_DIR) HIX_STAGE=drt $(OPENROAD) flow/extract.tcl)
 	$(call eco_run,seams,env HIX_BUILD=$(ECO_DIR) openroad -python -exit flow/seams.py drt $(ECO_DIR)/eco_seams.txt)
-	$(call eco_run,eco,env HIX_BUILD=$(ECO_DIR) $(OPENROAD) flow/eco.tcl)
+	$(call eco_run,eco,env HIX_BUILD=$(ECO_DIR) $(OPENROAD) eco/repair.tcl)
 
 # fill, views and parasitics by the flow's final stage
 $(ECO_DIR)/final.sum: $(ECO_DIR)/eco.odb flow/final.tcl flow/stream.py flow/setup.tcl $(SETTINGS) \
@@ -122,6 +124,11 @@ eco1-frozen-bad:
 	@mkdir -p $(SCRIPTS_BUILD)
 	sed '/# cells removed and registers added/{n;s/"[^"]*", //}' $(ECO_CONFIG) > $(SCRIPTS_BUILD)/eco1_frozen_stale.toml
 	$(call expect_failure,eco1_frozen,differ from the patch,python3 eco/frozen_except.py $(SCRIPTS_BUILD)/eco1_frozen_stale.toml $(ECO_REPORTS))
+
+# The patch stage stops when a net of a new cell has no global route (eco/guides.tcl); this shows that check
+# failing on the patched database with one such net's guides taken out.
+eco1-guides-bad: $(ECO_DIR)/patch.odb
+	$(call expect_failure,eco1_guides,have no global route,env HIX_BUILD=$(ECO_DIR) HIX_GUIDES_BAD=1 $(OPENROAD) eco/guides.tcl)
 
 # protocol model of the patched copy
 eco1-model: $(ECO_DIR)/sources.done

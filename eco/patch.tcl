@@ -12,6 +12,10 @@ set core [$block getCoreArea]
 remove_fillers
 set start_cells {}
 foreach inst [$block getInsts] { dict set start_cells [$inst getName] 1 }
+# eco/repair.tcl keeps these cells in place through the flow's ECO stage.
+set channel [open $build_dir/start_cells.txt w]
+puts $channel [join [lsort [dict keys $start_cells]] \n]
+close $channel
 
 # edits
 # New cells go to the centre of their connections, snapped to the site grid, and stay PLACED, so that the
@@ -207,19 +211,81 @@ if {$faults} { error "eco: $faults nets without exactly one driver" }
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build_dir/netlist.v
 step_done edits
 
+# placement
+# Every cell of the start database is locked, so the placers place only the new ones.
+proc lock_start_cells {} {
+    global block start_cells
+    set fresh {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $start_cells [$inst getName]]} {
+            lappend fresh $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    return $fresh
+}
+
+# global placement of the new cells
+# With eco_global_place set, the placer spreads the new cells, every start cell locked, by wire length, timing
+# and routing demand against the free area that the start cells leave, before they are legalized.
+if {$eco_global_place} {
+    set before {}
+    foreach inst [lock_start_cells] { dict set before [$inst getName] [$inst getLocation] }
+    read_constraints func
+    global_placement -skip_initial_place -timing_driven -keep_resize_below_overflow 0 -routability_driven \
+        -density $eco_place_density \
+        -pad_left $eco_padding_sites -pad_right $eco_padding_sites
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+    set moves {}
+    dict for {name location} $before {
+        lassign $location x y
+        lassign [[$block findInst $name] getLocation] u v
+        lappend moves [expr {(abs($u - $x) + abs($v - $y)) / double([$block getDbUnitsPerMicron])}]
+    }
+    set moves [lsort -real $moves]
+    puts "eco: global placement moved [llength $moves] new cells, median [format %.1f [lindex $moves [expr {[llength $moves] / 2}]]] um,\
+        90% under [format %.1f [lindex $moves [expr {[llength $moves] * 9 / 10}]]] um, at most [format %.1f [lindex $moves end]] um"
+    step_done "global placement"
+}
 # The incremental route starts only after the edits. Started ahead of them in trial eco1-1, it stopped with
 # signal 11 in its end step.
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
-global_route -start_incremental
-
-# placement
-# Every cell of the start database is locked, so the legalizer places only the new ones.
-proc legalize_new {} {
-    global block start_cells
+# The incremental route reroutes a changed net only where its pins now lie in other global-route cells than at
+# its start, and a net that it never routed then keeps no guide, which the detailed router leaves unrouted (trial
+# eco1-19: 179 nets between new cells open at sign-off; moving each new cell by a site and back did not help). The
+# new cells therefore wait at the core's corner while the incremental route starts, and go back after it.
+proc park_new {} {
+    global block start_cells core
+    set parked {}
     foreach inst [$block getInsts] {
-        if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
+        if {[dict exists $start_cells [$inst getName]]} continue
+        dict set parked [$inst getName] [$inst getLocation]
+        $inst setLocation [$core xMin] [$core yMin]
+    }
+    return $parked
+}
+proc unpark_new {parked} {
+    global block
+    dict for {name location} $parked { [$block findInst $name] setLocation {*}$location }
+}
+set parked [park_new]
+global_route -start_incremental
+unpark_new $parked
+
+proc legalize_new {} {
+    global block eco_padding_sites
+    set fresh [lock_start_cells]
+    if {$eco_padding_sites > 0 && [llength $fresh]} {
+        set padded {}
+        foreach inst $fresh {
+            set instance [sta::find_instance [$inst getName]]
+            if {$instance eq "NULL" || $instance eq ""} { error "eco: no timing instance for [$inst getName]" }
+            lappend padded $instance
         }
+        set_placement_padding -instances $padded -left $eco_padding_sites -right $eco_padding_sites
     }
     detailed_placement
     check_placement -verbose
@@ -320,8 +386,8 @@ step_done placement
 # an upsized buffer overlapped its neighbour), and a start cell must not move. One of the same width, such as
 # another threshold voltage, keeps it. In trial eco1-16 the estimate went from +0.1 ps after the repair to
 # -120.6 ps once 23 start cells had their own masters back and the new cells were legalized.
-proc repair_new {with_timing} {
-    global block start_cells touched created
+proc repair_new {with_timing {source placement}} {
+    global block start_cells touched created core
     set masters {}
     foreach inst [$block getInsts] { dict set masters [$inst getName] [$inst getMaster] }
     set fresh {}
@@ -332,46 +398,76 @@ proc repair_new {with_timing} {
             if {$net ne "NULL"} { dict set fresh [$net getName] 1 }
         }
     }
-    set held {}
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {![dict exists $touched $name] && ![dict exists $created $name] && ![dict exists $fresh $name]
-            && ![$net isDoNotTouch]} {
-            $net setDoNotTouch 1
-            lappend held $net
+    # A start cell that the repair sizes to another width keeps the new size where it is if its new outline
+    # overlaps no other start cell in its row. Otherwise it gets its own master back and is held, and the repair
+    # runs again around it (trial eco1-19: a tracker register sized up by the repair and given its own master back
+    # drove 11 new loads at 597 ps of slew, and the routed layout missed setup by 457.9 ps).
+    set kept_drives {}
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        set held {}
+        foreach net [$block getNets] {
+            set name [$net getName]
+            if {![dict exists $touched $name] && ![dict exists $created $name] && ![dict exists $fresh $name]
+                && ![$net isDoNotTouch]} {
+                $net setDoNotTouch 1
+                lappend held $net
+            }
         }
-    }
-    estimate_parasitics -placement
-    repair_design
+        estimate_parasitics -$source
+        if {[catch {repair_design} message]} { puts "eco: electrical repair ended: $message" }
 
-    # The copied cells have the smallest drive of their function, so setup is repaired on the same estimates.
-    # The repair stops with ODB-0372 once a move would take a pin off a held net, and keeps what it did until
-    # then (trial eco1-8: -538.2 to -120.9 ps).
-    if {$with_timing} {
-        set_wire_rc -clock -layer M5
-        puts "eco: setup before timing repair [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
-        catch {repair_timing -setup -setup_margin 0} message
-        puts "eco: timing repair ended: $message"
-        puts "eco: setup after timing repair [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
-    }
-    foreach net $held { $net setDoNotTouch 0 }
-    set restored 0
-    set resized 0
-    dict for {name master} $masters {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || [$inst getMaster] eq $master || ![dict exists $start_cells $name]} continue
-        if {[[$inst getMaster] getWidth] == [$master getWidth]} {
-            incr resized
-            continue
+        # The copied cells have the smallest drive of their function, so setup is repaired on the same
+        # estimates. The repair stops with ODB-0372 once a move would take a pin off a held net, and keeps what
+        # it did until then (trial eco1-8: -538.2 to -120.9 ps).
+        if {$with_timing} {
+            set_wire_rc -clock -layer M5
+            puts "eco: setup before timing repair [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+            catch {repair_timing -setup -setup_margin 0} message
+            puts "eco: timing repair ended: $message"
+            puts "eco: setup after timing repair [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
         }
-        $inst swapMaster $master
-        incr restored
+        foreach net $held { $net setDoNotTouch 0 }
+        set rows {}
+        dict for {name master} $masters {
+            if {![dict exists $start_cells $name]} continue
+            set box [[$block findInst $name] getBBox]
+            dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $name]
+        }
+        set resized 0
+        set widened 0
+        set restored {}
+        dict for {name master} $masters {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [$inst getMaster] eq $master || ![dict exists $start_cells $name]} continue
+            if {[[$inst getMaster] getWidth] == [$master getWidth]} {
+                incr resized
+                continue
+            }
+            set box [$inst getBBox]
+            set fits [expr {[$box xMax] <= [$core xMax]}]
+            foreach other [dict get $rows [$box yMin]] {
+                lassign $other left right other_name
+                if {$other_name ne $name && [$box xMin] < $right && [$box xMax] > $left} { set fits 0 }
+            }
+            if {$fits} {
+                incr widened
+                continue
+            }
+            $inst swapMaster $master
+            $inst setDoNotTouch 1
+            lappend kept_drives $inst
+            lappend restored $name
+        }
+        puts "eco: repair pass $pass: $resized start cells resized within their width, $widened sized wider in place,\
+            [llength $restored] given their own master back and held[expr {[llength $restored] ? ": [join $restored {, }]" : ""}]"
+        if {![llength $restored] || !$with_timing} break
     }
-    puts "eco: $resized start cells resized in place, $restored of another width get their own master back"
+    foreach inst $kept_drives { $inst setDoNotTouch 0 }
     legalize_new
+    if {$with_timing} { puts "eco: setup after legalization [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps" }
 }
 
-read_constraints func
+if {!$eco_global_place} { read_constraints func }
 repair_new 1
 step_done repair
 
@@ -427,6 +523,39 @@ dict for {name net} $changed {
 }
 puts "eco: [dict size $changed] nets rerouted"
 global_route -end_incremental -congestion_report_file $build_dir/patch.congestion.rpt
+# The incremental route leaves out nets whose pins all lie in one global-route cell (trial eco1-19: 19 such nets
+# among the 179 open), so those get the guides that a full global route gives them: that cell on M1 and M2.
+# Every signal net with two pins or more on a new cell then has a guide for the detailed router (eco/guides.tcl).
+source eco/guides.tcl
+guide_local_nets $block $start_cells
+check_guides $block $start_cells
 step_done global_route
+
+# repair on global-route parasitics
+# Placement estimates miss the wires that the router lays in the crowded tracker: in trial eco1-20 a tracker
+# register's net to eleven new loads had 12.1 fF of wire on them and 31 fF once routed, and the routed layout
+# missed setup by 676.9 ps against +1.9 ps on the estimates. The new nets are therefore repaired again on their
+# global routes, as the flow repairs after its global route, and every net of the new cells is routed again.
+if {$eco_route_repair} {
+    estimate_parasitics -global_routing
+    puts "eco: setup on global routes before their repair [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+    repair_new 1 global_routing
+    set parked [park_new]
+    global_route -start_incremental
+    unpark_new $parked
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_cells [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    global_route -end_incremental -congestion_report_file $build_dir/patch.congestion_repair.rpt
+    guide_local_nets $block $start_cells
+    check_guides $block $start_cells
+    estimate_parasitics -global_routing
+    puts "eco: setup on the new global routes [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+    step_done "repair on global routes"
+}
 
 save_stage patch

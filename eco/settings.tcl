@@ -22,3 +22,15 @@ set eco_spread_slack_ps 400
 set eco_spread_bin_um 10.0
 set eco_spread_cap 0.85
 set eco_spread_reach 3
+# placement of the new cells
+# The global placer places the new cells among the locked start cells (eco/patch.tcl), with this target density
+# and this padding in sites on each side, which the legalizer keeps too. Legalized where the planner puts them,
+# at the centres of their nets, the new cells gathered in the tracker, where the router left 1,617 to 1,872
+# markers after its passes (trials eco1-9 to eco1-17); padding alone left 3,300 after five passes (eco1-18),
+# while the placer at a target density of 0.2 routed clean (eco1-19). At 0.3 the placer diverged (GPL-0305).
+set eco_global_place 1
+set eco_place_density 0.20
+set eco_padding_sites 1
+# repair of the new nets again on their global routes (eco/patch.tcl; trial eco1-20 missed setup by 676.9 ps on
+# the routed layout after a repair on placement estimates alone)
+set eco_route_repair 1

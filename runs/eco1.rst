@@ -71,6 +71,21 @@ Trials
    * - eco1-17
      - As eco1-16, with start cells that the repair resizes within their width kept at the new size
      - 25 start cells resized in place and 2 restored in the first repair, 1 and 5 in the second, with the estimates of eco1-16 and 2,820 nets rerouted. The router went from 37,051 markers to 1,872 after its ninth pass, most of them now in the bins at (70 to 90, 110 to 130) um. The extracted database missed setup by 180.6 ps at SS (TNS -47.3 ns) and hold by 10.3 ps at FF before the flow's ECO stage, whose threshold-voltage swaps reached +5.0 ps at SS in three passes. The stage then inserted 572 hold buffers, rerouted 1,680 nets and left 810 markers.
+   * - eco1-17-probe
+     - eco1-17's layout after the flow's ECO stage, through the final stage, with ``signoff run signoff/hix_eco1.toml --only frozen,goals``
+     - Frozen placement failed on 7 start cells that the flow's ECO stage had sized up as slew drivers and its legalizer had moved by a site or a row (for example ``_093702_``, moved 0.81 um down and flipped). nets_rerouted was 9,996. Since then the flow's ECO stage runs under eco/repair.tcl, which keeps every start cell in place.
+   * - eco1-18
+     - As eco1-17 with the spreading off, and one site of padding on each side of every new cell in the legalizations
+     - Setup on placement estimates -206.0 ps before the timing repair and 0.0 ps after it, 2,817 nets rerouted. The router went from 29,378 markers after its first pass to 3,300 after its fifth, and was stopped once eco1-19 had routed.
+   * - eco1-19
+     - As eco1-18, with the new cells placed by the global placer among the locked start cells before legalization (``global_placement -skip_initial_place -timing_driven -routability_driven``, target density 0.2, one site of padding)
+     - The placer moved the 1,433 new cells by a median of 7.9 um (90% under 18.5 um, at most 44.0 um). Setup on placement estimates -196.5 ps before the timing repair and +1.1 ps after it, 2,821 nets rerouted. The router went from 19,710 markers after its first pass to none after its eighth. The extracted layout missed setup by 457.9 ps at SS (TNS -165.8 ns) before the flow's ECO stage, on paths from the tracker register ``u_tracker.freed_last[11]``, which the repair had sized up and which got its own master back: it drove 11 new loads at 597 ps of slew. The stage's swaps reached -68.2 ps, it inserted 384 hold buffers, and its router ended with no marker. A full sign-off run on the final layout (run eco1-19-probe) passed frozen (cells_added 1,898, cells_removed 396, cells_moved 0, nets_rerouted 7,654), equiv, rtl, drc, bench, coverage and mutants, and failed on 179 open nets between new cells, which had no global-route guide, on 7 pins at 408 ps of slew, and on setup at SS (-14.9 ps, 25 endpoints).
+   * - eco1-20
+     - As eco1-19, with a start cell that the repair sizes wider kept in place where it overlaps no other start cell in its row (otherwise it gets its own master back, is held, and the repair runs again around it), the new cells parked at the core's corner while the incremental global route starts, and one-gcell nets of new cells given M1 and M2 guides, with the check that every net of a new cell has a guide (eco/guides.tcl)
+     - Setup on placement estimates +1.9 ps after the repair, and the guide check passed. The router went from 20,818 markers after its first pass to none after its eighth. The extracted layout missed setup by 676.9 ps at SS (TNS -242.3 ns) before the flow's ECO stage, whose swaps reached -229.0 ps; it inserted 363 hold buffers. Its legalizer then stopped (DPL-0033): a start cell kept wider by eco/repair.tcl overlapped a new cell, so that script now checks a kept cell's row against every locked cell.
+   * - eco1-21
+     - As eco1-20, with a target density of 0.25
+     - The placer moved the new cells by a median of 6.6 um (90% under 17.0 um, at most 43.5 um). Setup on placement estimates +0.2 ps after the repair. The router went from 19,790 markers to none after its eighth pass. The extracted layout missed setup by 579.8 ps at SS (TNS -330.3 ns) before the flow's ECO stage and by 167.5 ps after its swaps, with 26 pins over the slew aim; of 36 start cells that the stage grew, 16 kept their new size in place and 20 got their own masters back, and its router ended with no marker. The miss comes from the placement estimates: the net from ``u_tracker.freed_last[11]`` to its eleven new loads had 12.1 fF of wire on the estimates and about 31 fF once routed, and the path that missed had +13.1 ps on the estimates.
 
 Cause of the setup miss
 -----------------------

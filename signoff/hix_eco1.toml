@@ -124,11 +124,13 @@ except = [
     "u_tracker.scan_parked$_SDFF_PN0_", "u_tracker.scan_slot[0]$_DFF_P_", "u_tracker.scan_slot[1]$_DFF_P_", "u_tracker.scan_slot[2]$_DFF_P_",
     "u_tracker.scan_slot[3]$_DFF_P_", "u_tracker.scan_slot[4]$_DFF_P_",
 ]
-reason = "the patch removes the gates that drove only the replaced next-state logic, and its four new scan-entry registers are new sinks of the clock tree"
+reason = "the patch removes the gates that drove only the replaced next-state logic, and its 30 new registers (the pipelined scan, the registered error-first choice, and the answer and stop flags) are new sinks of the clock tree"
 
 # own targets of the ECO
 # The answer bound is T(k) of the interface specification for the errors run's worst case, which has k = 9
-# ERROR answers in its interval. The synthesized change is 769 cells (63,201 against 62,432 in release 1.2).
+# ERROR answers in its interval. The synthesized change is 1,381 cells: the flow's synthesis of the sources with
+# both patches has 63,806 cells against release 1.2's 62,425 (build/eco1/guard/synth.v against
+# build/hix/synth.v; the first version of the change, with a one-stage scan, had 769).
 # The patch copies each changed register's cone from its nearest cut and the sweep takes out the logic that the
 # copy replaces, so the patch may remove up to twice the change and add up to three times it, repairs
 # included. It may reroute four nets for each cell that it may add, and it moves no start cell.
@@ -138,11 +140,11 @@ max = 133
 
 [[goal]]
 figure = "cells_added"
-max = 2307
+max = 4143
 
 [[goal]]
 figure = "cells_removed"
-max = 1538
+max = 2762
 
 [[goal]]
 figure = "cells_moved"
@@ -150,7 +152,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 9228
+max = 16572
 
 [[mode]]
 name = "func"
