@@ -44,7 +44,7 @@ signoff:
 	    tail -1 $(BUILD)/signoff/hix-eco1.log; \
 	fi; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
-	$(MAKE) eco1-own-checks eco1-frozen eco1-guides-bad || failed="$$failed eco1-own-checks"; \
+	$(MAKE) eco1-own-checks eco1-frozen eco1-guides-bad eco1-connections-bad || failed="$$failed eco1-own-checks"; \
 	$(MAKE) handoff handoff-bad || failed="$$failed handoff"; \
 	$(MAKE) eco1-handoff || failed="$$failed eco1-handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi

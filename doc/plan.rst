@@ -899,7 +899,7 @@ A change after release is made as an ECO on the routed database of the release, 
 3. For each register whose next state differs, the database's own cone is kept down to the first nets that still carry, or can be made to carry, a function of the new netlist, and only the logic above those cut points is copied from the new netlist. A point that the prover leaves undecided is patched as if it differed.
 4. Each round names the register values under which its change is off (eco/settings.tcl). A net of the new netlist whose function, with those values, is that of a database net can stand for that net, and a database cone above such nets is kept whole. This keeps the tracker's 133-bit replay mux and its select buffers, whose selects only take the new offer function. Where one register switches the change, as the mover's stop flop does for the register guard, a database net that only needs an AND or an OR with that register gets one gate, shared by every cone that needs it.
 5. Cells that then drive nothing are removed. New registers take their clock and scan enable from a neighbour on the same clock gate and are spliced into its scan chain.
-6. The new cells are placed by the global placer with every start cell locked, at a target density of 0.2 and with one site of padding on each side, weighted for timing and routing demand (eco/settings.tcl), and then legalized with every other cell locked. Placed at the centres of their nets instead, they gathered in the tracker, where the router could not end clean (run record eco1). The new and reconnected nets are repaired for slew, capacitance and setup on placement estimates, as placement does in the flow, with every other net held. A start cell that the repair sizes within its width keeps the new size; one sized wider keeps it where it is if it overlaps no other start cell, and otherwise gets its own master back and is held while the repair runs again. The new cells wait at the core's corner while the incremental global route starts, so that it routes every net that they touch, and the stage stops if a net of a new cell is left without a guide (eco/guides.tcl). The nets that changed are routed by the detailed router (eco/route.tcl). The flow's own ECO stage (flow/eco.tcl) then repairs setup, hold and slew on the extracted parasitics, run by eco/repair.tcl, which keeps every start cell in place through its legalization in the same way. The flow's final stage fills and extracts the layout.
+6. The new cells are placed by the global placer with every start cell locked, at a target density of 0.2 and with one site of padding on each side, weighted for timing and routing demand (eco/settings.tcl), and then legalized with every other cell locked. Placed at the centres of their nets instead, they gathered in the tracker, where the router could not end clean (run record eco1). The new and reconnected nets are repaired for slew, capacitance and setup on placement estimates, as placement does in the flow, with every other net held. A start cell that the repair sizes within its width keeps the new size; one sized wider keeps it where it is if it overlaps no other start cell, and otherwise gets its own master back and is held while the repair runs again. The new cells wait at the core's corner while the incremental global route starts, so that it routes every net that they touch, and the stage stops if a net of a new cell is left without a guide (eco/guides.tcl). Placement estimates miss much of the wire that the router lays for the new nets in the crowded tracker, so the new nets are then repaired again for setup on their global routes, as the flow repairs after its global route, without removing buffers, and routed globally again in the same way. The nets that changed are routed by the detailed router (eco/route.tcl). The flow's own ECO stage (flow/eco.tcl) then repairs setup, hold and slew on the extracted parasitics, run by eco/repair.tcl, which keeps every start cell in place through its legalization in the same way. The flow's final stage fills and extracts the layout.
 
 A change made of several parts can be applied in rounds, each with its own patch and synthesis, and each round is planned against the database as the round before left it. This keeps the cut points of a round from being lost when the synthesis of a later part moves the logic of an unrelated unit. The netlist after the last round is the one that sign-off compares the ECO's layout with (``files.synth`` of signoff/hix_eco1.toml), and the configuration's ``rtl`` check compares that layout with the patched RTL.
 

@@ -11,7 +11,7 @@ ECO_REPORTS := $(ECO_DIR)/patch-answers.rpt $(ECO_DIR)/patch-guard.rpt
 ECO_ENV := HIX_BUILD=$(ECO_DIR) HIX_ECO_BASE=$(FLOW_DIR) HIX_ECO_PYTHON=$(ECO_PYTHON)
 
 .PHONY: eco1 eco1-sources eco1-synth eco1-route eco1-handoff eco1-own-checks eco1-model eco1-frozen eco1-map \
-    eco1-guides-bad
+    eco1-guides-bad eco1-connections-bad
 
 eco1: $(ECO_DIR)/final.gds
 eco1-sources: $(ECO_DIR)/sources.done
@@ -72,9 +72,16 @@ $(ECO_DIR)/patch.odb: $(ECO_DIR)/patch.sum
 
 $(ECO_REPORTS) $(ECO_DIR)/netlist.v: $(ECO_DIR)/patch.odb ;
 
+# check of the patched database's connections (eco/connections.tcl), ahead of its detailed route
+$(ECO_DIR)/connections.sum: $(ECO_DIR)/patch.odb eco/connections.tcl flow/setup.tcl
+$(ECO_DIR)/connections.done: $(ECO_DIR)/connections.sum
+	$(call eco_run,connections,env HIX_BUILD=$(ECO_DIR) $(OPENROAD) eco/connections.tcl)
+	@grep "CHECK eco1_connections" $(ECO_DIR)/connections.log
+	touch $@
+
 # detailed route of the patch, from the patched database after its global route
 $(ECO_DIR)/drt.sum: $(ECO_DIR)/patch.odb eco/route.tcl eco/settings.tcl flow/setup.tcl $(SETTINGS) flow/settings/route.tcl
-$(ECO_DIR)/drt.odb: $(ECO_DIR)/drt.sum
+$(ECO_DIR)/drt.odb: $(ECO_DIR)/drt.sum | $(ECO_DIR)/connections.done
 	$(call eco_run,route,env HIX_BUILD=$(ECO_DIR) $(OPENROAD) eco/route.tcl)
 
 # repair by the flow's own ECO stage, on parasitics extracted from the patched layout, with the cells of release
@@ -129,6 +136,10 @@ eco1-frozen-bad:
 # failing on the patched database with one such net's guides taken out.
 eco1-guides-bad: $(ECO_DIR)/patch.odb
 	$(call expect_failure,eco1_guides,have no global route,env HIX_BUILD=$(ECO_DIR) HIX_GUIDES_BAD=1 $(OPENROAD) eco/guides.tcl)
+
+# The connection check fails on the patched database with one input of a new cell taken off its net.
+eco1-connections-bad: $(ECO_DIR)/patch.odb
+	$(call expect_failure,eco1_connections,input pins on no net,env HIX_BUILD=$(ECO_DIR) HIX_CONNECTIONS_BAD=1 $(OPENROAD) eco/connections.tcl)
 
 # protocol model of the patched copy
 eco1-model: $(ECO_DIR)/sources.done

@@ -422,7 +422,10 @@ proc repair_new {with_timing {source placement}} {
         if {$with_timing} {
             set_wire_rc -clock -layer M5
             puts "eco: setup before timing repair [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
-            catch {repair_timing -setup -setup_margin 0} message
+            # On global routes, a buffer removal crashed the repair (trial eco1-22: signal 11 in the slew estimate
+            # of UnbufferMove on a net whose global route reached 1 of its 12 pins, RSZ-0074), so buffers stay.
+            set options [expr {$source eq "global_routing" ? "-skip_buffer_removal" : ""}]
+            catch {repair_timing -setup -setup_margin 0 {*}$options} message
             puts "eco: timing repair ended: $message"
             puts "eco: setup after timing repair [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
         }

@@ -86,6 +86,12 @@ Trials
    * - eco1-21
      - As eco1-20, with a target density of 0.25
      - The placer moved the new cells by a median of 6.6 um (90% under 17.0 um, at most 43.5 um). Setup on placement estimates +0.2 ps after the repair. The router went from 19,790 markers to none after its eighth pass. The extracted layout missed setup by 579.8 ps at SS (TNS -330.3 ns) before the flow's ECO stage and by 167.5 ps after its swaps, with 26 pins over the slew aim; of 36 start cells that the stage grew, 16 kept their new size in place and 20 got their own masters back, and its router ended with no marker. The miss comes from the placement estimates: the net from ``u_tracker.freed_last[11]`` to its eleven new loads had 12.1 fF of wire on the estimates and about 31 fF once routed, and the path that missed had +13.1 ps on the estimates.
+   * - eco1-22
+     - As eco1-20 (target density 0.2), with the new nets repaired again for slew, capacitance and setup on their global routes after the incremental global route, and routed globally again with the new cells parked
+     - Setup on placement estimates +1.9 ps after the first repair, and -578.8 ps on the global routes. The electrical repair on the global routes stopped at once (RSZ-0074: the global route of ``net4900``, a net of release 1.2 that a start buffer drives, reached 1 of its 12 pins), and the timing repair ended in signal 11 in a buffer removal's slew estimate on such a net, so the patch stage failed.
+   * - eco1-23
+     - As eco1-22, with a target density of 0.25
+     - Setup on placement estimates +0.2 ps after the first repair and -514.6 ps on the global routes. The electrical repair stopped on RSZ-0074 as in eco1-22, and the timing repair stopped on held nets (ODB-0372, then ODB-0373) at -96.4 and -91.0 ps; on the new global routes setup was -6.5 ps. The router went from 18,502 markers after its first pass to none after its eighth. The extracted layout missed setup by 101.6 ps at SS (TNS -19.2 ns) before the flow's ECO stage, whose swaps reached +5.7 ps; it inserted 229 hold buffers, and its router ended with no marker. A sign-off run of the final layout (``signoff run signoff/hix_eco1.toml``) failed structure and equiv: the timing repair that stopped on ODB-0373 had taken input B of the start cell ``_094395_`` off its net and left it unconnected, so ``u_tracker.error[6]`` had another next state. Since then eco/connections.tcl checks the patched database's connections ahead of routing; it fails on eco1-23's patched database with that pin.
 
 Cause of the setup miss
 -----------------------
