@@ -1,7 +1,7 @@
 eco1: mover-error ECO on release 1.2
 ====================================
 
-The ECO answers requests on a bucket that a mover error stopped (Rawhide-HIX interface, Mover errors). ``make eco1`` applies it to release 1.2's final database (run rel-16) with eco/patch.tcl in two rounds: the answers on a stopped bucket (eco/mover_error.patch) and the register guard that the review of the change added (eco/register_guard.patch, finding EC-2 of Rawhide-HIX design review). The trials below ran on a build folder that holds rel-16's stages. The layout does not yet route clean, so the ECO is not signed off, and no sign-off run of its configuration has been made.
+The ECO answers requests on a bucket that a mover error stopped (Rawhide-HIX interface, Mover errors). ``make eco1`` applies it to release 1.2's final database (run rel-16) with eco/patch.tcl in two rounds: the answers on a stopped bucket (eco/mover_error.patch) and the register guard that the review of the change added (eco/register_guard.patch, finding EC-2 of Rawhide-HIX design review). The trials below ran on a build folder that holds rel-16's stages. Trial eco1-24's layout is signed off: ``signoff run signoff/hix_eco1.toml --record`` gave SIGNOFF PASS (section Sign-off). It was built in a build folder whose release 1.2 stages were rebuilt by ``make route`` from the committed files, and ``make eco1`` from the committed files of this record's commit; the one-go ``make signoff`` from a clean checkout has not yet been run on it.
 
 Function
 --------
@@ -92,6 +92,9 @@ Trials
    * - eco1-23
      - As eco1-22, with a target density of 0.25
      - Setup on placement estimates +0.2 ps after the first repair and -514.6 ps on the global routes. The electrical repair stopped on RSZ-0074 as in eco1-22, and the timing repair stopped on held nets (ODB-0372, then ODB-0373) at -96.4 and -91.0 ps; on the new global routes setup was -6.5 ps. The router went from 18,502 markers after its first pass to none after its eighth. The extracted layout missed setup by 101.6 ps at SS (TNS -19.2 ns) before the flow's ECO stage, whose swaps reached +5.7 ps; it inserted 229 hold buffers, and its router ended with no marker. A sign-off run of the final layout (``signoff run signoff/hix_eco1.toml``) failed structure and equiv: the timing repair that stopped on ODB-0373 had taken input B of the start cell ``_094395_`` off its net and left it unconnected, so ``u_tracker.error[6]`` had another next state. Since then eco/connections.tcl checks the patched database's connections ahead of routing; it fails on eco1-23's patched database with that pin.
+   * - eco1-24
+     - As eco1-22 (target density 0.2), with no buffer removal in the timing repair on the global routes, and the connection check (eco/connections.tcl) ahead of routing
+     - The placer moved the new cells by a median of 7.9 um (90% under 18.5 um, at most 44.0 um). Setup on placement estimates -196.5 ps before the first timing repair and +1.9 ps after its second pass, and -578.8 ps on the global routes. The electrical repair on the global routes stopped on RSZ-0074 at once, as in eco1-22; the timing repair ran to its end, at +3.5 ps and then +3.4 ps (44 start cells resized within their width, 6 sized wider in place, 6 given their own master back and held), and setup on the new global routes was +0.2 ps, with 2,824 nets rerouted. The connection check passed. The router went from 19,690 markers after its first pass to none after its eighth (35 minutes). The extracted layout missed setup by 103.4 ps at SS (TNS -49.2 ns) before the flow's ECO stage, with hold +4.3 ps at FF; the stage's swaps reached +5.7 ps, it inserted 2 slew buffers (4 pins over the aim on a wire load) and 226 hold buffers, 5 start cells that it grew kept their size in place and 2 got their own drive back, and its router ended with no marker. Signed off (section Sign-off).
 
 Cause of the setup miss
 -----------------------
@@ -190,4 +193,67 @@ With the smaller patch, the markers of eco1-9, eco1-10 and eco1-12 gathered in o
 
    Trial eco1-17: the patch's cells in red and the router's 1,872 markers in blue, which lie on the two clusters of new cells in the tracker (``make eco1-map``).
 
-Still to do: a placement of the patch that routes clean and meets setup, for example by moving more of the gates with slack, or by moving start cells out of the window with each listed as a [frozen] exception, then the flow's ECO stage, the final stage and a sign-off run of signoff/hix_eco1.toml, with a ``--record`` run for its figures in runs/signoff.csv.
+Placed by the global placer among the locked start cells instead (eco1-19 to eco1-24), the new cells spread over the tracker by a median of 6.6 to 7.9 um, and the router ended clean after its eighth pass in every trial. Until eco1-20, though, the incremental global route left without a guide every net whose pins it found in the same global-route cells as at its start, and the detailed router leaves such a net unrouted without a marker: eco1-19 had 179 open nets between new cells at sign-off. The marker counts of eco1-3 to eco1-19 above leave those nets out. Since eco1-20 the new cells wait at the core's corner while the incremental route starts, and the patch stage stops if a net of a new cell has no guide.
+
+The layouts of eco1-19 to eco1-21 then missed setup by 457.9 to 676.9 ps before the flow's ECO stage, after a repair that met setup on the placement estimates, because those estimates miss much of the wire in the crowded tracker (eco1-21: 12.1 fF against about 31 fF routed on one net). The global routes saw the miss (-514.6 to -578.8 ps before their repair), and a timing repair on them (eco1-23 and eco1-24) brought the miss before the flow's ECO stage to about 100 ps, which its threshold-voltage swaps recover.
+
+.. figure:: eco1-24_map.png
+   :width: 450
+   :alt: Cells of the patch on trial eco1-24's routed database, with no router marker
+
+   Trial eco1-24: the patch's cells in red, placed by the global placer; the router left no marker (``make eco1-map``).
+
+Sign-off
+--------
+
+Run eco1-24-signoff is ``signoff run signoff/hix_eco1.toml --record`` on trial eco1-24's final layout: SIGNOFF PASS, 29 checks passed, and antenna, rebuilt, levels, faults and record not applicable (the record's 27 figures were written to runs/signoff.csv as the ECO's first record). Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Goal or limit
+   * - cells_added
+     - 1,725
+     - 4,143
+   * - cells_removed
+     - 396
+     - 2,762
+   * - cells_moved
+     - 0
+     - 0
+   * - cells_resized (start cells given another master of the same footprint)
+     - 3,958
+     - none
+   * - nets_rerouted
+     - 7,662
+     - 16,572
+   * - mover_error_answer_cycles (bench, errors run)
+     - 95
+     - 133
+   * - setup slack, SS, func
+     - +7.6 ps (TT +114.6, FF +167.2)
+     - 0
+   * - hold slack, FF, func
+     - +9.6 ps (SS +26.2, TT +14.7)
+     - 0
+   * - clock skew, port skew, clock-pin slew
+     - 37.7 ps, 12.8 ps, 52.3 ps
+     - locked limits
+   * - static IR drop
+     - VDD 2.66% (16.7 mV), VSS 2.80% (17.6 mV)
+     - 3%
+   * - power
+     - 47.96 mW
+     - locked limits
+
+Before the flow's ECO stage the extracted layout missed setup by 103.4 ps at SS (TNS -49.2 ns), with hold at FF +4.3 ps; release 1.2's final layout has +7.7 ps of setup at SS and +9.95 ps of hold at FF (run rel-16). frozen passed with 0 changes to ports, pins, pin order, outline, placement and clock tree beyond the listed exceptions (396 removed cells and 30 new registers). equiv compares the layout with the patched netlist and rtl with the patched RTL, both passing; bench (twelve runs), coverage (99.24% of lines, 99.18% of branches) and mutants (26 of 30, 20 of 20 in control logic, and the same survivors 3, 9, 11 and 16 as release 1.2) pass on the patched sources.
+
+.. figure:: eco1_final.png
+   :width: 450
+   :alt: Final layout of the mover-error ECO
+
+   Trial eco1-24's final layout (build/eco1/final.png, written by the flow's final stage).
+
+Still to do: the one-go ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout, which rebuilds release 1.2, builds the ECO and signs off both, and then release 1.3.

@@ -789,6 +789,62 @@ These runs apply the mover-error ECO to rel-16's final database (make eco1). Sla
      - -180.6 (+5.0 after the flow's swaps)
      - 1,872 router markers, 810 after the flow's ECO stage
      - :doc:`eco1`
+   * - eco1-17-probe
+     - eco1-17 through the final stage, frozen and goals checks
+     - as eco1-17
+     - 9,996 (sign-off figure)
+     - not timed
+     - 7 start cells moved by the flow's ECO stage (frozen placement)
+     - :doc:`eco1`
+   * - eco1-18
+     - as eco1-17 without spreading, one site of padding
+     - 1,433 / 396 planned
+     - 2,817 taken out
+     - -206.0 to 0.0 (placement estimates)
+     - 3,300 router markers after the fifth pass, stopped
+     - :doc:`eco1`
+   * - eco1-19
+     - new cells placed by the global placer, density 0.2
+     - 1,898 / 396 (sign-off figures)
+     - 7,654 (sign-off figure)
+     - -457.9 (-68.2 after the flow's swaps, -14.9 at sign-off)
+     - 0 router markers; 179 nets of new cells without a guide, open
+     - :doc:`eco1`
+   * - eco1-20
+     - as eco1-19, wider start cells kept where they fit, new cells parked during the incremental route, guide check
+     - 1,433 / 396 planned
+     - not counted
+     - -676.9 (-229.0 after the flow's swaps)
+     - 0 router markers; flow's ECO stage stopped on an overlap (DPL-0033)
+     - :doc:`eco1`
+   * - eco1-21
+     - as eco1-20, density 0.25
+     - 1,433 / 396 planned
+     - not counted
+     - -579.8 (-167.5 after the flow's swaps)
+     - 0 router markers
+     - :doc:`eco1`
+   * - eco1-22
+     - as eco1-20, new nets repaired again on their global routes
+     - not kept
+     - not routed
+     - -578.8 (global routes)
+     - patch stage stopped with signal 11 in a buffer removal
+     - :doc:`eco1`
+   * - eco1-23
+     - as eco1-22, density 0.25
+     - 1,433 / 396 planned
+     - not counted
+     - -101.6 (+5.7 after the flow's swaps)
+     - 0 router markers; one start cell's input left unconnected by the repair (structure, equiv)
+     - :doc:`eco1`
+   * - eco1-24
+     - as eco1-22, timing repair on global routes without buffer removal, connection check
+     - 1,725 / 396 (sign-off figures)
+     - 7,662 (sign-off figure)
+     - -103.4 (+5.7 after the flow's swaps, +7.6 at sign-off)
+     - 0 router markers; SIGNOFF PASS (run eco1-24-signoff)
+     - :doc:`eco1`
 
 Sign-off trials
 ---------------
