@@ -256,4 +256,6 @@ Before the flow's ECO stage the extracted layout missed setup by 103.4 ps at SS 
 
    Trial eco1-24's final layout (build/eco1/final.png, written by the flow's final stage).
 
+On the same layout, ``make eco1-own-checks eco1-frozen eco1-handoff`` passed every own check (four-state reset on the RTL and on the netlist, SLVT share, utilization, insertion delay, gated share, idle power, feed points, no shape above M7, track share and scan shift), the check of the frozen exceptions against the patch's report, and the read-back of all twelve hand-off views, and the six spoiled views failed their read-back as they should (30 minutes). ``make eco1-guides-bad`` and ``make eco1-connections-bad`` failed on eco1-24's patched database, with one net's guides and one new cell's input taken out, as they should. ``make ci`` from a clean clone of commit b180f3e passed (21.5 minutes).
+
 Still to do: the one-go ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout, which rebuilds release 1.2, builds the ECO and signs off both, and then release 1.3.
