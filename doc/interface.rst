@@ -130,7 +130,7 @@ The handshakes follow the usual valid and ready rules. Once ``rsp_valid`` is hig
      - Unknown opcode, or an insert or delete with ``ptr`` equal to 0. Nothing was written.
    * - 7
      - ERROR
-     - The bucket could not be read from DRAM (an AXI error on its fill). Nothing was written.
+     - The bucket could not be read from DRAM (an AXI error on its fill), or a mover error stopped the bucket (see Mover errors). Nothing was written.
 
 The ``ptr`` of a response is the stored pointer for HIT and HIT_MULTI, and the ``ptr`` of the request for all other statuses.
 
@@ -167,6 +167,8 @@ Requests on one bucket take effect, and are answered, in acceptance order. Respo
      - Requests parked on one line replay in acceptance order.
    * - One AXI ID
      - At most one read and one write burst are outstanding on each ID, and the per-ID ordering of the fabric is not relied on between different lines.
+   * - One bucket, requests and a mover error
+     - Requests held in the mover window on a stopped bucket are answered ERROR in acceptance order, after the older requests on the bucket that complete as usual.
    * - One register, APB and hardware
      - A software write and a hardware update of ``ERROR`` in the same cycle both take effect, and the set wins over the clear.
    * - Flush and traffic
@@ -233,9 +235,46 @@ The engine is an AXI4 master with 256-bit data. Each transfer moves one bucket a
    * - ``{1'b1, q}``
      - Mover read of move-queue slot q, or one of the two destination writes of that slot.
 
-Reads of different IDs may complete in any order, and write responses likewise. The fabric must not interleave the beats of different read bursts. A response other than OKAY (SLVERR, DECERR, or EXOKAY, which the engine does not request) is an error. The engine keeps ``m_axi_bready`` high outside reset. A fill error installs nothing, answers every request waiting on that line with ERROR and sets ``ERROR.FILL``. A mover read or write error stops the mover at that bucket, which is neither split again nor passed, and sets ``ERROR.MOVER_READ`` or ``ERROR.MOVER_WRITE``. ``MOVER_BUSY`` then falls, and requests that wait on that bucket stay parked. The cursor stops at or below the failed bucket, because buckets below it that were still in flight stop too. Recovery is by ``rst_n``: software saves ``CURSOR``, pulses ``rst_n``, and restores the resize as below, and the mover then starts again from the saved cursor. Requests still parked at the reset are lost without a response. A dirty line that the mover's probe took from the cache for the failed bucket is lost too, because the reset empties the cache and the line was not written to DRAM. A write-back error sets ``ERROR.WRITEBACK``. Each error response is counted in ``AXI_ERRORS``.
+Reads of different IDs may complete in any order, and write responses likewise. The fabric must not interleave the beats of different read bursts. A response other than OKAY (SLVERR, DECERR, or EXOKAY, which the engine does not request) is an error. The engine keeps ``m_axi_bready`` high outside reset. A fill error installs nothing, answers every request waiting on that line with ERROR and sets ``ERROR.FILL``. A write-back error sets ``ERROR.WRITEBACK``. Each error response is counted in ``AXI_ERRORS``.
 
 The engine writes a line only from the cache (write-back of a dirty line) or from the mover (destination buckets). A resize does not read or write a line of the new array that a request may already have cached.
+
+Mover errors
+~~~~~~~~~~~~
+
+A mover read or write error stops the mover at that bucket, which is neither split again nor passed, and sets ``ERROR.MOVER_READ`` or ``ERROR.MOVER_WRITE``. The mover issues no further probe, but a probe already in the pipeline at the error can still be accepted, and its bucket is then read from DRAM, or copied from the cache, after the error. Buckets in flight at the error and buckets accepted in this way finish their transfers, and those not yet split stop too, so the cursor stops at or below the failed bucket. ``MOVER_BUSY`` falls once every read, write and copy that the mover started has ended. From then until ``rst_n``, every bucket left in the mover window is stopped. These are the failed bucket and each bucket that stopped in flight. A bucket whose probe was refused is not among them. The mover accepts probes in bucket order, so while the probe of the cursor's bucket waits, no mover transfer is outstanding that could fail.
+
+A request that waits in the mover window on a stopped bucket is answered ERROR with its own ``ptr`` and changes nothing. This holds for the requests parked there before the error and for every request accepted later. A lookup accepted later misses in the cache, because the mover's probe of the bucket has taken its line or found it uncached, so it parks and is answered ERROR like an insert or delete. The answers on one bucket follow acceptance order, behind any older request on the bucket that was accepted before the mover's probe and completes as usual. An unknown opcode, or an insert or delete with ``ptr`` equal to 0, parks like any other request if an earlier request on the bucket still holds a tracker entry when it reaches the tracker check, because that check comes before the opcode check, and it is then answered ERROR. Otherwise it is answered INVALID. It is therefore answered INVALID if no earlier request on the bucket is unanswered at its acceptance, and ERROR if the earlier requests are still held for the error. When an earlier request is answered while it passes through the pipeline, either status may be given. Requests on buckets that the cursor has passed or that the mover has not reached are not affected.
+
+With ``rsp_ready`` held high, a request held on a stopped bucket is answered within T(k) = TRACKER_ENTRIES + 9 + 12k cycles of the later of the error response and its own acceptance, where k is the number of ERROR answers that the engine gives in that time, its own included. The error response is the handshake of the last beat of the failed read burst, or of the failed write response. For a bucket that stopped in flight, T(k) counts instead from the handshake of the last mover response of any transfer that the mover issued, including the read of a probe accepted after the error, plus one cycle for each bucket that the cursor passes after it. The memory decides when that response comes, so the engine does not bound the time from the error to it. A probe accepted shortly before or after the error that hits in the cache copies the bucket into the move queue instead of reading it. That copy has no response on the memory port, and if it ends after the last mover response, the count starts when it ends. With one stopped bucket and no other ERROR answers, k is the number of requests on the bucket that are unanswered at that time, itself included, and when all 16 tracker entries of the default size hold requests on the bucket, the last of them is answered within T(16) = 217 cycles. An older request on the bucket that completes as usual delays the answers behind it by its own time, which T(k) does not include. For a request accepted after the error response, T(k) also assumes that no install or other replay is taken while it waits to enter the pipeline, because every replay goes ahead of a new request there.
+
+The request stage admits a request only while a tracker entry is free for it. A request that is accepted while every entry is held therefore waits there, and its T(k) counts from 8 cycles after the entry that it takes is freed, in place of its acceptance. An entry is free at the latest once the request that it holds has been answered and its write-back, if it has one, has had its write response on ID ``{1'b0, e}``. Waiting requests take the freed entries in acceptance order. A flush step that has waited ``MOVER_SLOT_GAP`` cycles goes ahead of a waiting request, and if it writes back a dirty line, it takes the freed entry. The write-back's address on that entry's ID then comes before the request is answered, and the request takes the next entry that is freed. The 8 cycles are 2 for the registered count of free entries and 6 for one flush step that is taken first and writes nothing back. The memory decides when the write responses come, so while every entry is held the engine does not bound the time from acceptance to the answer.
+
+.. list-table:: Answer time after a mover error
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - The last read beat is written to the move queue in four rows before the slot is marked failed (one cycle for a write response)
+     - 4
+   * - The tracker examines one entry a cycle
+     - up to TRACKER_ENTRIES
+   * - The entry's slot and the mover's answer for it are registered, and the held entry is released with its error bit set
+     - 2
+   * - The oldest request is offered, arbitrated, passes S1 to S6 and reaches the response register
+     - 9
+   * - The offer already registered when the entry becomes eligible goes first, and array slots reserved by held operations delay the replay
+     - up to 4
+   * - Each later request replays once the one ahead of it has freed its entry and left its wait mask, and waits as in the step above
+     - 8 + 4
+
+An entry with its error bit set is offered ahead of installs and of other replays, lowest entry first. Installs and other replays therefore wait only while ERROR answers are offered, and they delay an answer only as in the fifth step. A request that the last pipeline stage leaves waiting with its error bit set and nothing to wait for takes this priority one cycle after it becomes eligible, so one install or replay can be offered ahead of it. The terms add up to TRACKER_ENTRIES + 7 + 12k cycles from the error response for the k-th answer. A request accepted later takes 6 cycles from acceptance to its tracker entry in place of the first term, which accounts for the other 2 cycles of T(k). An ERROR answer on another bucket, including one behind a failed fill, is offered first if its entry is lower and delays the request by at most 4 cycles, which is why k counts every ERROR answer. Replays have the first priority in arbitration, so new requests do not delay them, and with ``rsp_ready`` high the response queue always has room.
+
+The stop lasts until ``rst_n``. ``RESIZE_START`` is refused while the resize is active, ``RESIZE_COMMIT`` needs a cursor that can no longer be reached, and writes of ``GEOMETRY``, the bases and ``CURSOR`` are refused with ``PSLVERR`` even after a flush has set ``DRAINED`` and ``CACHE_EMPTY``. No register write can therefore open a stopped bucket to requests again.
+
+Recovery is by ``rst_n``: software saves ``CURSOR``, pulses ``rst_n``, and restores the resize as below, and the mover then starts again from the saved cursor. A request that is not yet answered when ``rst_n`` is asserted is lost without a response.
+
+When the probe of a bucket hits in the cache, the mover takes the line and invalidates it without a write-back, because the split writes its content to the destination lines. For every bucket at or above the saved cursor, the failed bucket included, the updates that such a line held and DRAM did not are lost at the reset. The mover may already have written the split of the bucket, but after the restore the bucket is served from its old line in DRAM, and the mover later splits that line again over the destination lines. Buckets below the saved cursor were passed, and their destination lines hold every update. Before the reset, software can clear ``MOVER_RUN`` and write ``FLUSH`` once ``MOVER_BUSY`` has fallen, which writes back the dirty lines still in the cache. Nothing recovers the lines that the probes took, and their updates come back only if software repeats the inserts and deletes on those buckets after the restore.
 
 APB4 register file
 ------------------
@@ -299,7 +338,7 @@ The APB4 slave runs on ``pclk``. ``apb_paddr`` is a byte address and the low two
      - ``MOVER_SLOT_GAP``
      - RW
      - 16
-     - [7:0] cycles that a waiting mover probe lets requests go first, 1 to 255. A write of 0 is refused.
+     - [7:0] cycles that a waiting mover probe or flush step lets requests go first, 1 to 255. A write of 0 is refused.
    * - 0x100
      - ``LOOKUPS``
      - RO
@@ -350,7 +389,7 @@ The counters are 32 bits, wrap at 2^32 and are cleared by ``rst_n``.
 
 After ``rst_n``, ``STATUS`` reads only ``WALK_BUSY`` as 1 until the tag walk ends. ``WALK_BUSY`` then falls and ``DRAINED`` and ``CACHE_EMPTY`` rise.
 
-``GEOMETRY``, ``OLD_BASE``, ``NEW_BASE`` and ``CURSOR`` are guarded. A write to one of them is accepted only while ``STATUS.DRAINED`` and ``STATUS.CACHE_EMPTY`` are 1, ``CTRL.MOVER_RUN`` is 0 and ``STATUS.MOVER_BUSY`` is 0. A ``GEOMETRY`` write with ``N`` outside 8 to 28, ``B`` above 16 or ``B`` above ``N`` is refused. A ``CURSOR`` write above 2^N is refused. An ``OLD_BASE`` whose bits below N are not 0, or a ``NEW_BASE`` whose bits below N+1 are not 0, is refused, where N is the value that ``GEOMETRY`` holds at the write. Software must therefore write ``GEOMETRY`` before the bases. ``DRAINED`` means that no request is in the engine, no tracker entry is held and no AXI transfer is outstanding. ``CACHE_EMPTY`` is set when the tag walk or a flush ends and cleared when a line is installed.
+``GEOMETRY``, ``OLD_BASE``, ``NEW_BASE`` and ``CURSOR`` are guarded. A write to one of them is accepted only while ``STATUS.DRAINED`` and ``STATUS.CACHE_EMPTY`` are 1, ``CTRL.MOVER_RUN`` is 0 and ``STATUS.MOVER_BUSY`` is 0, and no mover error has stopped the mover since ``rst_n``. A ``GEOMETRY`` write with ``N`` outside 8 to 28, ``B`` above 16 or ``B`` above ``N`` is refused. A ``CURSOR`` write above 2^N is refused. An ``OLD_BASE`` whose bits below N are not 0, or a ``NEW_BASE`` whose bits below N+1 are not 0, is refused, where N is the value that ``GEOMETRY`` holds at the write. Software must therefore write ``GEOMETRY`` before the bases. ``DRAINED`` means that no request is in the engine, no tracker entry is held and no AXI transfer is outstanding. ``CACHE_EMPTY`` is set when the tag walk or a flush ends and cleared when a line is installed.
 
 ``FLUSH`` is accepted only while the mover is stopped (``MOVER_RUN`` and ``MOVER_BUSY`` both 0). It writes all dirty lines back to DRAM and invalidates all lines. ``FLUSH_BUSY`` is 1 from the accepted write until the last write-back's response. Traffic may continue during a flush, and lines that it brings in stay valid. ``CACHE_EMPTY`` is therefore set at the end only if no line was installed during the flush.
 

@@ -44,20 +44,24 @@ Properties
    * - ownership
      - No two ways hold one line. A clean valid line equals DRAM. At most one of a dirty way, a transfer register and a write in flight owns a line's data (message model). The new lines of bucket i are not cached before the cursor passes i, and the old line is not cached while bucket i is in the window.
    * - data and order
-     - The acceptance-time record above, at each hit and each replay.
+     - The acceptance-time record above, at each hit and each replay. A request answered with ERROR is taken out of the record, so the requests after it must see the bucket without it.
+   * - answers
+     - Every accepted request is answered exactly once, and the requests of one bucket are answered in acceptance order (message model). ERROR is answered only on a stopped bucket or on the line of a failed fill, and a request accepted on a stopped bucket is answered ERROR.
    * - messages
-     - A fill, write response, mover read or mover copy that reaches a state that does not expect it is an error, as is a second read or write on one AXI ID.
+     - A fill, write response, mover read or mover copy, or an error response to one of them, that reaches a state that does not expect it is an error, as is a second read or write on one AXI ID.
    * - tracker
      - A pending way is always matched by an entry, a stale tag is not chosen as victim, the entry count is consistent, and each park finds an entry.
    * - deadlock
-     - A drained state has an empty pipeline, no entry held, no pending way, idle transfer registers, and the mover idle or done. In the message model a drained state must be reachable from every reachable state (rumur ``liveness``). In the pipeline model new requests can stop in any state, and each state after that must have a successor until the engine has drained.
+     - A drained state has an empty pipeline, no entry held, no pending way, idle transfer registers, and the mover idle, done or stopped. In the message model a drained state must be reachable from every reachable state (rumur ``liveness``). In the pipeline model new requests can stop in any state, and each state after that must have a successor until the engine has drained.
 
-A full set (both ways pending or holding lines with entries, and a third request to park) needs three entries, and the message model is therefore also run with three entries. Each model carries cover points for the collisions that it is meant to reach (stale route, bypass on line and on victim line, forwarding, window park, parked entries moved at a cursor step, dirty victims, a full set, a busy transfer register). A cover that is not hit fails the run. The two covers that one configuration cannot reach are removed from that run only, as listed below.
+A full set (both ways pending or holding lines with entries, and a third request to park) needs three entries, and the message model is therefore also run with three entries. Each model carries cover points for the collisions that it is meant to reach (stale route, bypass on line and on victim line, forwarding, window park, parked entries moved at a cursor step, dirty victims, a full set, a busy transfer register). The error runs add covers for the cases around a stop: a fill in flight on the line of bucket i, a request in the pipeline and a parked probe at the stop, a probe accepted after the stop, a lower bucket or bucket i passing after the stop, a finished bucket that is held, and a reset with answers pending or with an update of the stopped bucket lost. A cover that is not hit fails the run. Covers that one configuration cannot reach are removed from that run only, as listed below.
 
 Message model
 -------------
 
 A new request or mover probe is routed when it is accepted and resolved at a later step, so the cursor can move in between. Replays of the oldest entry of a line happen at any time, and an entry that cannot proceed parks again. Fills are answered by DRAM and delivered in two separate steps, so that a read can be answered before a write to the same line lands. A write is performed and answered in one step. Dirty victims and mover copies leave the canyon through a transfer register for each way. Flush write-backs take a tracker entry with only a victim line, and the flush walk steps over a way whose line has an entry or whose fill is in flight. A core reset clears everything but DRAM, drops the transfers in flight, and sets the reference record of each key to DRAM as the saved cursor routes it, since ``rst_n`` loses updates not yet in DRAM. Software then restores the cursor and sets ``ENABLE``.
+
+In the error runs, memory may answer any fill, mover read or mover write with an error, and a mover error may also come from the lower bucket i-1 or from a bucket above i, which are kept abstract. A fill error installs nothing and answers its own request and every request parked on its line with ERROR, oldest first. A mover error stops the mover until ``rst_n``, and no split starts after it. The stop holds every bucket that the mover started and that the cursor can no longer pass. That is the failed bucket, and bucket i whenever the lower bucket is held, even after both of its destination writes were answered OKAY. Probes are accepted in bucket order, so an error on a bucket above i can arrive only once the probe of bucket i has been accepted. A probe of bucket i that is parked when an error on the lower bucket arrives is not issued again, and the bucket stays unstarted. A probe that is still in the pipeline at the stop can be accepted after it, and its bucket then stops in flight. A lower bucket that had finished still passes after the stop, and so does bucket i after an error on a higher bucket if its high write had already been sent. The tracker answers each request parked on a stopped bucket with ERROR, in acceptance order behind every older entry of the line, and a request accepted later parks and is answered in the same way. A failed mover write is taken as not landed, because the destination is written again before the cursor passes.
 
 .. list-table:: Message model runs
    :header-rows: 1
@@ -65,23 +69,39 @@ A new request or mover probe is routed when it is accepted and resolved at a lat
    * - Run
      - Size
      - States
+     - Rules fired
      - Time
      - Covers out of reach
    * - ``message``
-     - 2 entries, one operation between acceptance and resolve, flush once, no reset
+     - 2 entries, one operation between acceptance and resolve, flush once, no reset, no AXI errors
      - 7,486,088
-     - 188 s
-     - full set (needs a third entry)
+     - 33,343,641
+     - 183 s
+     - full set (needs a third entry), every cover of an error
    * - ``message-reset``
-     - 2 entries, one core reset, no flush
+     - 2 entries, one core reset, no flush, no AXI errors
      - 1,795,477
-     - 41 s
-     - full set, probe on a busy transfer register (needs the flush)
+     - 7,774,665
+     - 42 s
+     - full set, probe on a busy transfer register (needs the flush), every cover of an error
    * - ``message-entries3``
-     - 3 entries, lookups and inserts only, no flush, no reset
+     - 3 entries, lookups and inserts only, no flush, no reset, no AXI errors
      - 1,090,818
-     - 44 s
-     - probe on a busy transfer register
+     - 5,244,158
+     - 41 s
+     - probe on a busy transfer register, every cover of an error
+   * - ``message-error``
+     - 2 entries, fill and mover errors, no flush, no reset
+     - 1,709,700
+     - 7,296,195
+     - 43 s
+     - full set, probe on a busy transfer register, the two covers of a reset
+   * - ``message-error-reset``
+     - 2 entries, fill and mover errors, one core reset, no flush
+     - 5,081,905
+     - 24,192,064
+     - 139 s
+     - full set, probe on a busy transfer register
 
 Pipeline model
 --------------
@@ -94,23 +114,26 @@ One rule is one clock edge. In it, S4 takes its tracker match from the entries a
    * - Run
      - Size
      - States
+     - Rules fired
      - Time
    * - ``pipeline``
      - 2 entries, window of two, S0 to S5, traffic may stop in any state
      - 21,872,060
-     - 116 s
+     - 59,244,406
+     - 99 s
 
 What the models leave out
 -------------------------
 
-- AXI error responses (rule 8), so ``ERROR`` answers and a stopped mover are left to the testbench.
+- Write-back errors, and every AXI error in the pipeline model. The message model resolves a replay in one step, so a replay that is between S1 and S5 when the tracker sees the stop is left to the testbench.
+- Requests to a bucket above i. Such a bucket appears only as the source of a mover error.
 - The response queue and ``rsp_ready``, and the admission term for response slots.
 - Geometry writes, ``RESIZE_COMMIT`` and more than one resize step per bucket.
 - ``MOVER_SLOT_GAP``. The probe may take any slot in which no replay is due.
 - The array port schedule. The second slot that a write takes is not modelled, because the plan states no stall for it.
 - Deletes in the pipeline model and in the three-entry message run, so bucket contents there only grow. Deletes, the flush and ``rst_n`` are checked in the two-entry message runs only.
 - A miss whose dirty victim's transfer register is still busy. With three lines the only line not cached is the one being written back, and it parks on the victim match. The case needs a fourth line in the set. The park rule is in both models, but the case must be covered by the testbench.
-- Requests to the lower window bucket, and more than one set.
+- Requests to the lower window bucket, and more than one set. A held lower bucket is therefore checked only through bucket i, which the model stops in the same ways.
 
 Counterexamples
 ---------------
@@ -132,6 +155,18 @@ Each fix below is a constant in its model, and ``make model`` also runs every mo
    * - ``message-no-transfer-park``
      - An insert dirties ``OTHER`` in way 0. The flush captures way 0 in its transfer register. Software sets ``MOVER_RUN`` during the flush, a lookup refills ``OLD`` into way 0, and the mover probe hits way 0 while the register still holds the write-back. The copy overwrites it, the write-back is not sent, its entry is not freed, and a later lookup of ``OTHER`` parks forever (deadlock). Testbench case: flush with a slow write channel while the mover starts and probes a bucket of the same way.
      - A miss with a dirty victim, or a probe hit, whose way's transfer register is busy parks at S5 before any tag changes.
+   * - ``message-no-stop-answer``
+     - An insert of key 0 dirties ``OLD``. The probe of bucket i hits and copies it, and a delete of key 0 parks in the window. While the low destination write is in flight, an error on a higher bucket stops the mover, so the high write is never sent. Without the answer the delete waits until ``rst_n`` and the engine never drains. Testbench case: a mover read error on a later bucket while a bucket's low destination write is in flight and requests are parked on it.
+     - Every request parked on a stopped bucket is answered ERROR.
+   * - ``message-no-stop-order``
+     - A lookup misses on ``OLD``. The mover probes bucket i while bucket i-1 is in flight, and an error on bucket i-1 stops the mover with that probe in the pipeline. The lookup's fill fails and is answered ERROR, and the probe is then accepted and reads bucket i, which stops in flight. Two more lookups park in the window, and the younger is answered ERROR first. Testbench case: requests held on a stopped bucket, checked for acceptance order, and a probe accepted after the error.
+     - An ERROR answer waits, like a replay, for every older entry of its line.
+   * - ``message-no-stop-finished``
+     - Requests fill ``OLD`` and ``OTHER``, and an insert dirties ``OLD``. The probe of bucket i hits and copies ``OLD``, and a delete of key 1 parks in the window. The low write is answered, and while the high write is in flight an error on bucket i-1 holds the cursor below bucket i. The high write is then answered OKAY, so bucket i has finished its move but will never be passed, and the delete waits until ``rst_n`` unless the finished bucket counts as stopped. Testbench case: a mover error on the cursor's bucket while the next bucket's last destination write is in flight, with a request parked on the next bucket.
+     - A bucket that has finished its move above a held bucket is stopped too.
+   * - ``message-no-probe-order``
+     - A lookup misses on ``OLD``, and the probe of bucket i parks behind it after the cursor passes bucket i-1. The lookup completes and leaves ``OLD`` cached. An error on a higher bucket then stops the mover while the probe waits, so bucket i stays claimed with its line in the cache. A second lookup, accepted after the error, hits and is answered without ERROR. The run leaves out the invariant that a stop meets no claim, which would end it first. Testbench case: a claimed bucket whose probe is then accepted before an error on the bucket above, and a probe refused at an error, whose bucket stays unstarted.
+     - Probes are accepted in bucket order, so no bucket above the probe head has a transfer out while a claim holds.
    * - ``pipeline-no-forward``
      - Lookups of key 0 (``OLD``) and key 2 (``OTHER``) issue in consecutive cycles and both miss. The second uses the tags read at S3, before the first set way 0 pending, and chooses way 0 as its victim too. Testbench case: two misses to one set, back to back, with the set empty.
      - An operation whose set has an operation in S3 to S5 takes the tags and bucket from S5, not from its own array read.
@@ -163,3 +198,7 @@ These choices were made while writing the models and are part of the specificati
 - The exception of rule 3 for requests older than the probe does not act. Because the window holds only buckets whose probe has resolved, and the probe resolves after all older requests of its bucket, both models assert that an older request never meets the window. The RTL may keep the age compare, but the testbench cannot reach it.
 - Software may set ``MOVER_RUN`` during a flush. The probe then meets the flush's transfer register, which the park rule handles.
 - After ``rst_n``, the content that the engine must return is DRAM as routed by the restored cursor. A write in flight at the reset may or may not have landed.
+- A mover error stops every bucket that the mover started and that the cursor can no longer pass, until ``rst_n``. This includes a bucket whose two destination writes were answered OKAY above a held bucket. A lower bucket whose writes were all answered still passes, and a bucket whose probe is refused at the stop stays unstarted.
+- Every request parked on a stopped bucket is answered ERROR, and nothing is written. The answers follow acceptance order, and each waits behind every older entry of its line. A request accepted later parks and is answered in the same way. A lookup accepted later misses, because the probe of the bucket has taken its line or found it uncached, so lookups that hit still pass the window.
+- A claim of the probe head forms only while no mover transfer at or above the cursor is outstanding, and never after a stop, as in the RTL, which asserts it. A stop therefore never meets a claim, no fill of a stopped bucket's line is outstanding, and the model checks both as an invariant.
+- A stopped bucket is never below the cursor, because the cursor passes a bucket only after both of its writes are answered OKAY. The message model asserts this at every cursor step.

@@ -7,11 +7,17 @@ const
   -- rst_n and the flush are checked in separate runs to keep each run short
   WITH_RESET: false;
   WITH_FLUSH: true;
+  WITH_MOVER_ERROR: false;
+  WITH_FILL_ERROR: false;
 
   -- each fix can be turned off to replay its counterexample
   FIX_ENABLE: true;
   FIX_FLUSH_ENTRY: true;
   FIX_TRANSFER_PARK: true;
+  FIX_STOP_ANSWER: true;
+  FIX_STOP_ORDER: true;
+  FIX_STOP_FINISHED: true;
+  FIX_PROBE_ORDER: true;
 
 type
   -- old bucket i, its destinations new[i] and new[i + 2^N], and a passed bucket of the same set
@@ -24,10 +30,12 @@ type
   count_t: 0..ENTRIES;
   pipe_index_t: 0..PIPE_DEPTH-1;
   pipe_count_t: 0..PIPE_DEPTH;
+  request_count_t: 0..ENTRIES+PIPE_DEPTH;
   cursor_t: 0..2;
   bucket_t: array [key_t] of boolean;
 
   op_t: enum { LOOKUP, INSERT, DELETE, PROBE };
+  outcome_t: enum { COMPLETED, STOPPED_BUCKET, FAILED_FILL };
 
   request_t: record
     op: op_t;
@@ -35,6 +43,7 @@ type
     expect: boolean;
     line: line_t;
     before_probe: boolean;
+    after_stop: boolean;
   end;
 
   way_state_t: enum { INVALID, VALID, PENDING };
@@ -55,7 +64,8 @@ type
     entry: entry_id_t;
   end;
 
-  entry_state_t: enum { FREE, FILL, PARKED, WRITEBACK };
+  -- READY is an entry whose fill has returned and whose replay is due
+  entry_state_t: enum { FREE, FILL, READY, PARKED, WRITEBACK };
 
   entry_t: record
     state: entry_state_t;
@@ -73,10 +83,10 @@ type
     data: bucket_t;
   end;
 
-  previous_state_t: enum { P_IDLE, P_PROBED, P_DONE };
+  previous_state_t: enum { P_IDLE, P_PROBED, P_DONE, P_STOPPED };
 
   move_state_t: enum { M_IDLE, M_ISSUED, M_READING, M_COPYING, M_STAGED,
-                       M_WRITE_LOW, M_WRITE_HIGH, M_DONE };
+                       M_WRITE_LOW, M_WRITE_HIGH, M_DONE, M_STOPPED, M_CLAIMED };
 
 var
   dram: array [line_t] of bucket_t;
@@ -98,6 +108,7 @@ var
   move: move_state_t;
   move_data: bucket_t;
   mover_run: boolean;
+  stopped: boolean;
 
   enable: boolean;
   flushing: boolean;
@@ -108,6 +119,7 @@ var
   saved_cursor: cursor_t;
 
   golden: array [key_t] of boolean;
+  outstanding: request_count_t;
 
 -- helpers
 
@@ -157,7 +169,65 @@ function mover_busy(): boolean;
 begin
   return previous = P_PROBED
        | (previous = P_DONE & cursor = 0)
-       | (move != M_IDLE & cursor < 2);
+       | (move != M_IDLE & cursor < 2
+          & !(stopped & (move = M_STOPPED | move = M_DONE | move = M_CLAIMED)));
+end;
+
+-- bucket i may still pass
+function bucket_passes(): boolean;
+begin
+  return (move = M_WRITE_HIGH | move = M_DONE) & previous != P_STOPPED;
+end;
+
+-- buckets held by a stop
+-- a probe that waits while the cursor is below bucket i can still be refused, which leaves the bucket unstarted
+function bucket_stopped(): boolean;
+begin
+  return stopped & cursor < 2 & move != M_IDLE & !(move = M_ISSUED & cursor = 0) & !bucket_passes()
+       & (FIX_STOP_FINISHED | (move != M_WRITE_HIGH & move != M_DONE));
+end;
+
+function holds_request(e: entry_id_t): boolean;
+begin
+  return (entries[e].state = FILL | entries[e].state = READY | entries[e].state = PARKED)
+       & entries[e].request.op != PROBE;
+end;
+
+function bucket_requests_held(): boolean;
+begin
+  return exists e: entry_id_t do holds_request(e) & entries[e].request.key != 2 end
+       | exists i: pipe_index_t do i < pipe_count & pipe[i].op != PROBE & pipe[i].key != 2 end;
+end;
+
+function fill_in_flight(l: line_t): boolean;
+begin
+  return exists e: entry_id_t do entries[e].state = FILL & entries[e].line = l end;
+end;
+
+function probe_parked(): boolean;
+begin
+  return exists e: entry_id_t do entries[e].state = PARKED & entries[e].request.op = PROBE end;
+end;
+
+function request_in_pipe(l: line_t): boolean;
+begin
+  return exists i: pipe_index_t do i < pipe_count & pipe[i].op != PROBE & pipe[i].line = l end;
+end;
+
+function parked_request(e: entry_id_t; l: line_t): boolean;
+begin
+  return entries[e].state = PARKED & entries[e].request.op != PROBE & entries[e].line = l;
+end;
+
+function stopped_entry(e: entry_id_t): boolean;
+begin
+  return stopped & (entries[e].state = READY | entries[e].state = PARKED)
+       & entries[e].request.op != PROBE & entries[e].line = OLD & bucket_stopped();
+end;
+
+function younger_stopped_entry(e: entry_id_t): boolean;
+begin
+  return exists f: entry_id_t do f != e & stopped_entry(f) end;
 end;
 
 function in_window(): boolean;
@@ -247,6 +317,65 @@ begin
   end;
 end;
 
+function effect(o: op_t; present: boolean): boolean;
+begin
+  if o = INSERT then
+    return true;
+  elsif o = DELETE then
+    return false;
+  end;
+  return present;
+end;
+
+-- one bucket is one line, or one key across a cursor step
+function older_request(r: request_t; replay: boolean; self: entry_id_t): boolean;
+begin
+  return exists f: entry_id_t do
+    holds_request(f)
+    & (!replay | entries[f].order < entries[self].order)
+    & (entries[f].line = r.line | entries[f].request.key = r.key)
+  end;
+end;
+
+-- the reference drops a request answered ERROR, because the answer writes nothing
+procedure forget(r: request_t; self: entry_id_t);
+var present: boolean;
+begin
+  present := r.expect;
+  for o: order_t do
+    for f: entry_id_t do
+      if holds_request(f) & entries[f].order = o & o > entries[self].order
+         & entries[f].request.key = r.key then
+        entries[f].request.expect := present;
+        present := effect(entries[f].request.op, present);
+      end;
+    end;
+  end;
+  for i: pipe_index_t do
+    if i < pipe_count & pipe[i].op != PROBE & pipe[i].key = r.key then
+      pipe[i].expect := present;
+      present := effect(pipe[i].op, present);
+    end;
+  end;
+  golden[r.key] := present;
+end;
+
+-- response of a request
+procedure answer(r: request_t; replay: boolean; self: entry_id_t; outcome: outcome_t);
+begin
+  assert !older_request(r, replay, self) "answer ahead of an older request of its bucket";
+  if outcome = COMPLETED then
+    assert !r.after_stop "request accepted on a stopped bucket answered without ERROR";
+    cover stopped & !bucket_stopped() & r.line = OLD "request on an unstarted bucket answered after a stop";
+  else
+    assert outcome != STOPPED_BUCKET | (r.line = OLD & bucket_stopped())
+      "ERROR answer on a bucket that is not stopped";
+    cover outcome = STOPPED_BUCKET & r.after_stop "ERROR answer to a request accepted on a stopped bucket";
+    forget(r, self);
+  end;
+  outstanding := outstanding - 1;
+end;
+
 -- resolve of one operation, as at S5
 procedure resolve(r0: request_t; replay: boolean; var self: entry_id_t; prefer: way_t);
 var
@@ -286,9 +415,10 @@ begin
 
   -- mover window
   -- a request older than the probe has always resolved before the probe
-  assert !(r.op != PROBE & r.line = OLD & in_window() & r.before_probe) "request older than the probe meets the window";
-  if r.op != PROBE & r.line = OLD & in_window() & !r.before_probe
-     & (r.op != LOOKUP | !hit) then
+  -- a claimed bucket keeps the line that its refused probe did not take
+  assert !(r.op != PROBE & r.line = OLD & in_window() & move != M_CLAIMED & r.before_probe)
+    "request older than the probe meets the window";
+  if r.op != PROBE & r.line = OLD & in_window() & !r.before_probe & (r.op != LOOKUP | !hit) then
     cover true "request parks in the mover window";
     park(r, replay, self);
     return;
@@ -303,6 +433,7 @@ begin
           return;
         end;
       end;
+      cover stopped & ways[w].dirty "probe of a stopped bucket takes a dirty line";
       transfer[w].state := COPY;
       transfer[w].line := OLD;
       transfer[w].data := ways[w].data;
@@ -315,12 +446,14 @@ begin
       if r.op != LOOKUP then
         ways[w].dirty := true;
       end;
+      answer(r, replay, self, COMPLETED);
     end;
     finish(replay, self);
     return;
   end;
 
   if r.op = PROBE then
+    cover stopped "probe accepted after a stop reads bucket i";
     assert mover_read.state = NONE "second mover read on one ID";
     mover_read.state := SENT;
     mover_read.line := OLD;
@@ -426,9 +559,36 @@ begin
   move := M_IDLE;
   undefine move_data;
   mover_run := false;
+  stopped := false;
+  outstanding := 0;
   flushing := false;
   undefine flush_way;
   cursor := 0;
+end;
+
+procedure stage(data: bucket_t);
+begin
+  if stopped then
+    undefine move_data;
+    move := M_STOPPED;
+  else
+    move_data := data;
+    move := M_STAGED;
+  end;
+end;
+
+-- stop on a mover error
+procedure stop();
+begin
+  cover previous = P_PROBED "stop with the lower bucket in flight";
+  cover move != M_IDLE & fill_in_flight(OLD) "stop with a fill in flight on the line of bucket i";
+  cover probe_parked() "stop with the probe parked";
+  cover move != M_IDLE & request_in_pipe(OLD) "stop with a request on bucket i in the pipeline";
+  stopped := true;
+  if move = M_STAGED then
+    undefine move_data;
+    move := M_STOPPED;
+  end;
 end;
 
 startstate
@@ -462,8 +622,10 @@ ruleset o: op_t; k: key_t do
     r.expect := golden[k];
     r.line := route(k);
     r.before_probe := move = M_IDLE;
+    r.after_stop := bucket_stopped() & k != 2;
     pipe[pipe_count] := r;
     pipe_count := pipe_count + 1;
+    outstanding := outstanding + 1;
     if o = INSERT then
       golden[k] := true;
     elsif o = DELETE then
@@ -492,14 +654,29 @@ begin
 end;
 endruleset;
 
+-- an entry parked on a stopped bucket is answered and not replayed
 ruleset e: entry_id_t; prefer: way_t do
   rule "replay parked entry"
-    entries[e].state = PARKED & !older_match(entries[e].line, true, e)
+    (entries[e].state = READY | entries[e].state = PARKED) & !older_match(entries[e].line, true, e)
+    & !(FIX_STOP_ANSWER & stopped & entries[e].state = PARKED & stopped_entry(e))
   ==>
   var self: entry_id_t;
   begin
     self := e;
     resolve(entries[e].request, true, self, prefer);
+  end;
+endruleset;
+
+-- ERROR answers, oldest first
+ruleset e: entry_id_t do
+  rule "tracker answers ERROR on a stopped bucket"
+    FIX_STOP_ANSWER & stopped & stopped_entry(e) & (!FIX_STOP_ORDER | !older_match(OLD, true, e))
+  ==>
+  begin
+    cover younger_stopped_entry(e) "ERROR answer with a younger request on a stopped line";
+    cover move = M_DONE "ERROR answer on a stopped bucket whose move finished";
+    answer(entries[e].request, true, e, STOPPED_BUCKET);
+    finish(true, e);
   end;
 endruleset;
 
@@ -532,9 +709,51 @@ ruleset e: entry_id_t do
       end;
     end;
     assert found "fill data without a pending way";
-    entries[e].state := PARKED;
+    -- READY differs from PARKED only once a stop can meet the replay, and the runs without errors merge them
+    if WITH_MOVER_ERROR then
+      entries[e].state := READY;
+    else
+      entries[e].state := PARKED;
+    end;
     undefine fill_read[e];
     fill_read[e].state := NONE;
+  end;
+
+  -- failed fill
+  rule "memory answers fill read with an error"
+    WITH_FILL_ERROR & fill_read[e].state = SENT
+  ==>
+  var
+    found: boolean;
+    l: line_t;
+  begin
+    l := fill_read[e].line;
+    if entries[e].state != FILL | entries[e].line != l then
+      error "fill error that no entry expects";
+    end;
+    found := false;
+    for v: way_t do
+      if ways[v].state = PENDING & ways[v].line = l then
+        found := true;
+        undefine ways[v];
+        ways[v].state := INVALID;
+      end;
+    end;
+    assert found "fill error without a pending way";
+    cover exists f: entry_id_t do parked_request(f, l) end "fill error answers a parked request";
+    undefine fill_read[e];
+    fill_read[e].state := NONE;
+    answer(entries[e].request, true, e, FAILED_FILL);
+    finish(true, e);
+    for pass: order_t do
+      for f: entry_id_t do
+        if parked_request(f, l)
+           & !exists g: entry_id_t do parked_request(g, l) & entries[g].order < entries[f].order end then
+          answer(entries[f].request, true, f, FAILED_FILL);
+          finish(true, f);
+        end;
+      end;
+    end;
   end;
 
   rule "memory performs write-back and answers"
@@ -579,8 +798,7 @@ ruleset w: way_t do
     if move != M_COPYING then
       error "mover copy that the mover does not expect";
     end;
-    move_data := transfer[w].data;
-    move := M_STAGED;
+    stage(transfer[w].data);
     undefine transfer[w];
     transfer[w].state := IDLE;
   end;
@@ -598,22 +816,50 @@ end;
 -- mover
 
 rule "mover probes previous bucket"
-  mover_run & previous = P_IDLE & cursor = 0
+  mover_run & !stopped & previous = P_IDLE & cursor = 0
 ==>
 begin
   previous := P_PROBED;
 end;
 
+-- after a stop, the lower bucket passes if it had finished, or is held
 rule "cursor passes previous bucket"
   cursor = 0 & previous = P_PROBED
 ==>
 begin
+  cover stopped "cursor passes the lower bucket after a stop";
   previous := P_DONE;
   cursor := 1;
 end;
 
+rule "stop holds previous bucket"
+  stopped & previous = P_PROBED
+==>
+begin
+  previous := P_STOPPED;
+end;
+
+-- errors of the lower bucket and of a bucket above i
+rule "memory answers a transfer of the previous bucket with an error"
+  WITH_MOVER_ERROR & !stopped & previous = P_PROBED
+==>
+begin
+  cover move != M_IDLE "lower bucket error stops bucket i";
+  previous := P_STOPPED;
+  stop();
+end;
+
+-- probes are accepted in bucket order, so a higher bucket has a transfer out only once the probe of bucket i is accepted
+rule "memory answers a transfer of a higher bucket with an error"
+  WITH_MOVER_ERROR & !stopped & move != M_IDLE & (move != M_ISSUED | !FIX_PROBE_ORDER) & cursor < 2
+==>
+begin
+  cover bucket_passes() "higher bucket error lets bucket i pass";
+  stop();
+end;
+
 rule "mover issues probe"
-  mover_run & move = M_IDLE & previous != P_IDLE & cursor < 2
+  mover_run & !stopped & move = M_IDLE & previous != P_IDLE & cursor < 2
   & pipe_count < PIPE_DEPTH & admit()
 ==>
 var r: request_t;
@@ -643,14 +889,27 @@ begin
   if move != M_READING then
     error "mover read data that the mover does not expect";
   end;
-  move_data := mover_read.data;
-  move := M_STAGED;
+  stage(mover_read.data);
   undefine mover_read;
   mover_read.state := NONE;
 end;
 
+rule "memory answers mover read with an error"
+  WITH_MOVER_ERROR & mover_read.state = SENT
+==>
+begin
+  if move != M_READING then
+    error "mover read error that the mover does not expect";
+  end;
+  cover true "mover read error stops bucket i";
+  undefine mover_read;
+  mover_read.state := NONE;
+  move := M_STOPPED;
+  stop();
+end;
+
 rule "mover writes low destination"
-  move = M_STAGED
+  move = M_STAGED & !stopped
 ==>
 begin
   assert mover_write.state = NONE "second mover write on one ID";
@@ -665,7 +924,12 @@ rule "memory performs mover write and answers"
 ==>
 begin
   dram[mover_write.line] := mover_write.data;
-  if move = M_WRITE_LOW & mover_write.line = LOW then
+  if move = M_WRITE_LOW & mover_write.line = LOW & stopped then
+    undefine mover_write;
+    mover_write.state := NONE;
+    undefine move_data;
+    move := M_STOPPED;
+  elsif move = M_WRITE_LOW & mover_write.line = LOW then
     mover_write.state := SENT;
     mover_write.line := HIGH;
     mover_write.data := split(move_data, HIGH);
@@ -680,13 +944,46 @@ begin
   end;
 end;
 
+-- a failed write is taken as not landed, because a destination is written again before the cursor passes
+rule "memory answers mover write with an error"
+  WITH_MOVER_ERROR & mover_write.state = SENT
+==>
+begin
+  if !(move = M_WRITE_LOW & mover_write.line = LOW) & !(move = M_WRITE_HIGH & mover_write.line = HIGH) then
+    error "mover write error that the mover does not expect";
+  end;
+  cover true "mover write error stops bucket i";
+  undefine mover_write;
+  mover_write.state := NONE;
+  undefine move_data;
+  move := M_STOPPED;
+  stop();
+end;
+
+-- a probe parked at a stop is not issued again, which leaves the cursor's bucket claimed only without probe order
+ruleset e: entry_id_t do
+  rule "stop drops a parked probe"
+    stopped & entries[e].state = PARKED & entries[e].request.op = PROBE
+  ==>
+  begin
+    release(e);
+    if cursor = 1 then
+      move := M_CLAIMED;
+    else
+      move := M_IDLE;
+    end;
+  end;
+endruleset;
+
 rule "cursor passes bucket"
   cursor = 1 & move = M_DONE
 ==>
 begin
+  assert !bucket_stopped() "cursor passes a stopped bucket";
+  cover stopped "cursor passes bucket i after a stop";
   cursor := 2;
   for e: entry_id_t do
-    if entries[e].state = PARKED & entries[e].line = OLD then
+    if (entries[e].state = READY | entries[e].state = PARKED) & entries[e].line = OLD then
       assert entries[e].request.op != PROBE "probe still parked at cursor step";
       cover true "parked entry moves to its destination line";
       entries[e].line := destination(entries[e].request.key);
@@ -760,11 +1057,18 @@ begin
   end;
 end;
 
+function old_line_differs(): boolean;
+begin
+  return dram[OLD][0] != golden[0] | dram[OLD][1] != golden[1];
+end;
+
 -- rst_n keeps DRAM and loses what the engine holds, including writes in flight
 rule "core reset"
   WITH_RESET & !reset_taken
 ==>
 begin
+  cover exists e: entry_id_t do stopped_entry(e) end "reset with an ERROR answer on a stopped bucket pending";
+  cover bucket_stopped() & !bucket_requests_held() & old_line_differs() "reset loses an update of a stopped bucket";
   saved_cursor := cursor;
   clear_engine();
   reset_taken := true;
@@ -826,6 +1130,23 @@ begin
   return n;
 end;
 
+function held_requests(): request_count_t;
+var n: request_count_t;
+begin
+  n := 0;
+  for i: pipe_index_t do
+    if i < pipe_count & pipe[i].op != PROBE then
+      n := n + 1;
+    end;
+  end;
+  for e: entry_id_t do
+    if holds_request(e) then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 function held_entries(): count_t;
 var n: count_t;
 begin
@@ -859,11 +1180,22 @@ invariant "new lines untouched before the cursor passes"
         | (entries[e].line != LOW & entries[e].line != HIGH)
       end;
 
+-- A claim forms only while no mover transfer at or above the cursor is out, and never after a stop, as the RTL
+-- asserts. A stop with the cursor at bucket i therefore finds its probe accepted, and no fill of a stopped line.
+invariant "no claim at a stop"
+  (stopped & cursor = 1 -> move != M_IDLE & move != M_ISSUED & move != M_CLAIMED)
+  & (bucket_stopped() -> forall e: entry_id_t do
+       (entries[e].state != FILL & entries[e].state != READY) | entries[e].line != OLD end);
+
 invariant "old line uncached in the window"
-  in_window() -> forall v: way_t do ways[v].state = INVALID | ways[v].line != OLD end;
+  in_window() & move != M_CLAIMED -> forall v: way_t do ways[v].state = INVALID | ways[v].line != OLD end;
 
 invariant "entry count"
   used = held_entries();
+
+-- a request leaves the engine only with its answer
+invariant "one answer for each request"
+  outstanding = held_requests();
 
 liveness "engine drains"
   pipe_count = 0 & used = 0 & !mover_busy() & !flushing

@@ -379,6 +379,9 @@ module hix
     logic         wr_done_error;
     logic         tracker_empty;
     logic         flush_pending;
+    logic [4:0]   scan_slot;
+    logic         scan_slot_failed;
+    logic         stop_settled;
     logic         tracker_busy;
     logic         ev_fill_error;
     logic         ev_writeback_error;
@@ -412,6 +415,9 @@ module hix
         .replay_take        (replay_take),
         .pass_now           (pass_now),
         .pass_line          (pass_line),
+        .scan_slot          (scan_slot),
+        .scan_slot_failed   (scan_slot_failed),
+        .stop_settled       (stop_settled),
         .fill_rd_valid      (fill_rd_valid),
         .fill_rd_ready      (fill_rd_ready),
         .fill_rd_entry      (fill_rd_entry),
@@ -467,6 +473,7 @@ module hix
     logic [255:0] move_wr_data;
     logic         move_wr_last;
     logic         mover_busy;
+    logic         mover_stopped;
     logic         mover_active;
     logic         ev_moved;
     logic         ev_mover_read_error;
@@ -493,7 +500,11 @@ module hix
         .pass_now             (pass_now),
         .pass_line            (pass_line),
         .mover_busy           (mover_busy),
+        .stopped              (mover_stopped),
         .busy                 (mover_active),
+        .scan_slot            (scan_slot),
+        .scan_slot_failed     (scan_slot_failed),
+        .stop_settled         (stop_settled),
         .probe_valid          (probe_valid),
         .probe_bucket         (probe_bucket),
         .probe_take           (probe_take),
@@ -642,6 +653,7 @@ module hix
         .st_flush_busy        (flush_busy),
         .st_resize_active     (resize_active),
         .st_mover_busy        (mover_busy),
+        .st_mover_stopped     (mover_stopped),
         .st_cursor            (cursor),
         .ev_fill_error        (ev_fill_error),
         .ev_writeback_error   (ev_writeback_error),

@@ -577,6 +577,11 @@ module hix_cache
     assign probe_expected = c5_at_head;
     assign probe_bucket = c5.bucket;
 
+    // The probe of a window bucket has taken its line or never cached it, so a request can hit in the window only
+    // on the claimed head. With no claim during a stop, no lookup then hits on a stopped bucket.
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     c5_valid && in_window && hit_any |-> c5_at_head && head_claimed);
+
     for (genvar w = 0; w < 2; w++) begin : g_victim
         assign xfer_idle[w] = xfer_state[w] == XFER_IDLE;
         assign way_tracked[w] = tag5[w][TAG_VALID] && (match_ways5[w] || bypass_ways[w]);

@@ -25,7 +25,11 @@ module hix_mover
     output logic              pass_now,
     output logic [29:0]       pass_line,
     output logic              mover_busy,
+    output logic              stopped,
     output logic              busy,
+    input  logic [4:0]        scan_slot,
+    output logic              scan_slot_failed,
+    output logic              stop_settled,
 
     // probes through the pipeline
     output logic              probe_valid,
@@ -92,7 +96,6 @@ module hix_mover
     logic                       write_response;
     logic                       slot_failing;
     logic [28:0]                issue;
-    logic                       stopped;
     logic [28:0]                bucket_limit;
 
     assign bucket_limit = 29'd1 << cfg_n;
@@ -188,6 +191,11 @@ module hix_mover
             end
         end
     end
+
+    // A claim forms only while no bucket at or above the cursor has a transfer out, and it ends when the probe of
+    // its bucket is accepted, so no mover error can arrive while it holds. After a stop the cursor stays below the
+    // probe head, so no claim forms.
+    assert property (@(posedge clk) disable iff (!rst_n) !(stopped && head_claimed));
 
     // move queue port: read beats first, then copies, then the splitter
     logic        mq_ce;
@@ -502,6 +510,23 @@ module hix_mover
     end
 
     assign mover_busy = slot_working != '0 || split_state != SPLIT_IDLE || (head_claimed && !stopped);
+
+    // stopped buckets, for the tracker's ERROR answers
+    logic [MOVE_SLOTS-1:0] slot_failed;
+
+    for (genvar q = 0; q < MOVE_SLOTS; q++) begin : g_failed
+        assign slot_failed[q] = slot_state[q] == SLOT_FAILED;
+    end
+
+    // Once the buckets in flight at a stop have come to rest and the cursor has passed the ones it can, no
+    // bucket left in the window will move again before rst_n. Both answers are registered, and the tracker
+    // applies them a cycle later. Only a commit or a guarded register write clears a stop or a failed slot, and
+    // neither is accepted while a stopped bucket holds a request.
+    always_ff @(posedge clk) begin
+        scan_slot_failed <= slot_failed[scan_slot];
+        stop_settled <= stopped && !mover_busy && !pass_now;
+    end
+
     assign busy = mover_busy || probe_valid || slot_state != '0 || probes_out != 3'd0 || read_pending || read_returning
                   || mq_ce;
 

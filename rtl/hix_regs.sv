@@ -43,6 +43,7 @@ module hix_regs (
     input  logic        st_flush_busy,
     input  logic        st_resize_active,
     input  logic        st_mover_busy,
+    input  logic        st_mover_stopped,
     input  logic [28:0] st_cursor,
 
     // events
@@ -371,7 +372,9 @@ module hix_regs (
     logic start_refused;
 
     assign resize_done = st_resize_active && st_cursor == (29'd1 << cfg_n);
-    assign guard_open = st_drained && st_cache_empty && !cfg_mover_run && !st_mover_busy;
+    // A mover error keeps the guard shut until rst_n. A cursor write would otherwise reopen the window of a
+    // stopped bucket, and requests on it would be served again.
+    assign guard_open = st_drained && st_cache_empty && !cfg_mover_run && !st_mover_busy && !st_mover_stopped;
     assign geometry_legal = n_next >= 5'd8 && n_next <= 5'd28 && b_next <= 5'd16 && b_next <= n_next;
     assign command_single = command == 3'b001 || command == 3'b010 || command == 3'b100;
     assign flush_allowed = !cfg_mover_run && !st_mover_busy;

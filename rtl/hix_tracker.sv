@@ -35,9 +35,12 @@ module hix_tracker
     output replay_t                replay,
     input  logic                   replay_take,
 
-    // cursor step
+    // cursor step and mover stop
     input  logic                   pass_now,
     input  logic [29:0]            pass_line,
+    output logic [4:0]             scan_slot,
+    input  logic                   scan_slot_failed,
+    input  logic                   stop_settled,
 
     // fill reads
     output logic                   fill_rd_valid,
@@ -156,6 +159,54 @@ module hix_tracker
     end
 
     assign window_entries = MAX_ENTRIES'(window_parked);
+
+    // Requests parked in the window on a bucket that a mover error stopped are released with their error bit
+    // set and replay as ERROR behind their wait masks. One entry is examined a cycle, and the release joins
+    // the held value of the entry's flops ahead of every S5 term, which keeps it off the S5 paths. The
+    // bucket's move-queue slot is the low five line bits, because the old base is aligned, and the mover
+    // answers for that slot.
+    logic [IW-1:0] scan_entry;
+    logic          scan_parked;
+    logic          answer_parked;
+    logic          scan_stopped;
+    logic [E-1:0]  scan_release;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            scan_entry <= '0;
+        end else begin
+            scan_entry <= scan_entry == IW'(E - 1) ? '0 : scan_entry + 1'b1;
+        end
+    end
+
+    // sample the entry
+    always_ff @(posedge clk) begin
+        scan_slot <= line[scan_entry][4:0];
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            scan_parked <= 1'b0;
+            answer_parked <= 1'b0;
+        end else begin
+            scan_parked <= window_parked[scan_entry];
+            answer_parked <= scan_parked;
+        end
+    end
+
+    // The mover registers its answer for scan_slot, so the release comes two cycles after the sample, when the
+    // counter is two further on, and only if the entry is still parked. An entry leaves the window only by a
+    // cursor step or a release, and it parks again only when it is allocated or reparked after a replay, which
+    // takes longer. Its line changes only as it leaves, so an entry still parked is on the sampled bucket.
+    assign scan_stopped = answer_parked && (stop_settled || scan_slot_failed);
+
+    for (genvar e = 0; e < E; e++) begin : g_scan
+        assign scan_release[e] = scan_stopped && window_parked[e] && scan_entry == IW'((e + 2) % E);
+
+        assert property (@(posedge clk) disable iff (!rst_n)
+                         $past(window_parked[e], 2) && window_parked[e]
+                         |-> $past(window_parked[e]) && line[e] == $past(line[e], 2));
+    end
 
     // lowest free entry
     always_comb begin
@@ -290,8 +341,8 @@ module hix_tracker
         valid_next = valid;
         has_request_next = has_request;
         state_next = state;
-        window_wait_next = window_wait;
-        error_next = error;
+        window_wait_next = window_wait & ~scan_release;
+        error_next = error | scan_release;
         flush_next = flush;
         read_issued_next = read_issued;
         way_next = way;
@@ -449,11 +500,18 @@ module hix_tracker
         end
     end
 
-    // replay offer, installs first, selected one-hot to keep the payload mux flat
+    // replay offer, selected one-hot to keep the payload mux flat
     logic [E-1:0] eligible;
+    logic [E-1:0] error_eligible;
+    logic [E-1:0] error_soon;
+    logic [E-1:0] error_pending;
     logic [E-1:0] ready;
     logic [E-1:0] ready_below;
     logic [E-1:0] eligible_below;
+    logic [E-1:0] error_below;
+    logic [E-1:0] error_first;
+    logic         error_found;
+    logic [E-1:0] normal_offer;
     logic [E-1:0] offer;
     logic         offer_found;
     logic [4:0]   offer_entry;
@@ -462,16 +520,40 @@ module hix_tracker
         assign ready[e] = valid[e] && has_request[e] && state[e] == ENTRY_READY;
         assign eligible[e] = valid[e] && has_request[e] && state[e] == ENTRY_WAIT && !window_wait[e]
                              && wait_mask[e] == '0;
+        assign error_eligible[e] = eligible[e] && error[e];
+        assign error_soon[e] = valid[e] && has_request[e] && state[e] == ENTRY_WAIT
+                               && (error[e] || scan_release[e]) && (!window_wait[e] || scan_release[e])
+                               && (wait_mask[e] & ~freed_last) == '0;
+        assign error_pending[e] = error_soon[e] && !offered[e];
         if (e == 0) begin : g_first
             assign ready_below[e] = 1'b0;
             assign eligible_below[e] = 1'b0;
+            assign error_below[e] = 1'b0;
         end else begin : g_rest
             assign ready_below[e] = ready[e-1:0] != '0;
             assign eligible_below[e] = eligible[e-1:0] != '0;
+            assign error_below[e] = error_pending[e-1:0] != '0;
         end
     end
 
-    assign offer = ready != '0 ? ready & ~ready_below : eligible & ~eligible_below;
+    // An eligible entry with its error bit set goes ahead of installs and of other replays, so that only the
+    // offer already registered can come between the ERROR answers on a bucket. The choice is registered a cycle
+    // ahead to keep it off the offer path, from the terms that make an entry error-eligible in the next cycle
+    // and are already registered: a release by the scan and the wait mask less the entries freed last cycle.
+    // An entry that becomes error-eligible by a decision of S5 goes first one cycle later. The entry in the
+    // offer register is left out, because a take moves it out of the wait state only in the next cycle.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            error_first <= '0;
+            error_found <= 1'b0;
+        end else begin
+            error_first <= error_pending & ~error_below;
+            error_found <= error_pending != '0;
+        end
+    end
+
+    assign normal_offer = ready != '0 ? ready & ~ready_below : eligible & ~eligible_below;
+    assign offer = error_found ? error_first : normal_offer;
     assign offer_found = offer != '0;
 
     always_comb begin
@@ -493,7 +575,7 @@ module hix_tracker
 
     always_comb begin
         offer_payload = '0;
-        offer_payload.install = ready != '0;
+        offer_payload.install = !error_found && ready != '0;
         offer_payload.entry = offer_entry;
         for (int e = 0; e < E; e++) begin
             if (offer[e]) begin
@@ -512,6 +594,12 @@ module hix_tracker
             offered <= offer;
         end
     end
+
+    // A registered choice is still error-eligible, because such an entry leaves that state only when it is
+    // taken, and a valid offer names one entry that is still waiting, so no entry is offered after its take.
+    assert property (@(posedge clk) disable iff (!rst_n) (error_first & ~error_eligible) == '0);
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     replay_valid |-> $onehot(offered) && (offered & ~(eligible | ready)) == '0);
 
     // write-back buffer, filled from a transfer register and sent as two beats
     localparam logic [1:0] WB_EMPTY = 2'd0;

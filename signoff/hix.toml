@@ -7,6 +7,12 @@ synth = "build/hix/synth.v"
 odb = "build/hix/final.odb"
 gds = "build/hix/final.gds"
 
+# own target: the answer bound T(k) of the interface specification for the errors run's worst case, which has
+# k = 9 ERROR answers in its interval
+[[goal]]
+figure = "bench_mover_error_answer_cycles"
+max = 133
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

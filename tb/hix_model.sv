@@ -32,10 +32,12 @@ package hix_model;
   typedef struct packed {
     bit [2:0] op;
     bit [2:0] status;
+    bit [2:0] status_also;
     bit [47:0] ptr;
     bit any_match;
     bit [7:0][47:0] match_pointers;
     bit [3:0] match_count;
+    bit [29:0] line;
     bit [29:0] order_key;
     longint accept_cycle;
   } expect_t;
@@ -55,6 +57,7 @@ package hix_model;
     static bit inexact [bit [29:0]];
     static bit split_done [bit [29:0]];
     static bit error_line [bit [29:0]];
+    static bit stopped_line [bit [29:0]];
 
     // outstanding responses and per-bucket answer order
     static expect_t outstanding [bit [12:0]];
@@ -277,6 +280,7 @@ package hix_model;
       table_data = storage;
       inexact.delete();
       error_line.delete();
+      stopped_line.delete();
     endfunction
 
     static function void reload_line(input bit [29:0] line, input bucket_t data);
@@ -288,6 +292,7 @@ package hix_model;
       outstanding.delete();
       order_queue.delete();
       error_line.delete();
+      stopped_line.delete();
       accepted_lookups = 0;
       accepted_inserts = 0;
       accepted_deletes = 0;
@@ -299,6 +304,13 @@ package hix_model;
 
     static function int outstanding_count();
       return outstanding.size();
+    endfunction
+
+    static function bit waits_on_line(input bit [29:0] line);
+      foreach (outstanding[id])
+        if (outstanding[id].line == line)
+          return 1'b1;
+      return 1'b0;
     endfunction
 
     // operations
@@ -347,6 +359,7 @@ package hix_model;
       upper_half = hash(request.digest)[n_bits];
       bucket = bucket_at(line);
       expected.op = request.op;
+      expected.line = line;
       expected.ptr = request.ptr;
       expected.any_match = 1'b0;
       expected.match_pointers = '0;
@@ -355,7 +368,7 @@ package hix_model;
 
       if (request.op > OP_DELETE || (request.op != OP_LOOKUP && request.ptr == 48'd0))
         expected.status = ST_INVALID;
-      else if (error_line.exists(line))
+      else if (error_line.exists(line) || stopped_line.exists(line))
         expected.status = ST_ERROR;
       else if (request.op == OP_LOOKUP) begin
         count = 0;
@@ -417,6 +430,13 @@ package hix_model;
         end
       end
 
+      // An unusable request behind an unanswered one on a stopped bucket parks, because the tracker check comes
+      // ahead of the opcode check, and then replays as ERROR. It is answered INVALID instead if the request
+      // ahead has left the tracker by the time it is checked, which the model cannot see.
+      expected.status_also = expected.status;
+      if (expected.status == ST_INVALID && stopped_line.exists(line) && waits_on_line(line))
+        expected.status_also = ST_ERROR;
+
       outstanding[request.id] = expected;
       order_queue[expected.order_key].push_back(request.id);
       return 1'b1;
@@ -443,7 +463,7 @@ package hix_model;
       if (order_queue[expected.order_key].size() == 0)
         order_queue.delete(expected.order_key);
       outstanding.delete(response.id);
-      if (response.status != expected.status) begin
+      if (response.status != expected.status && response.status != expected.status_also) begin
         $sformat(message, "id %0d op %0d on bucket line %h: status %0d, expected %0d", response.id, expected.op,
                  expected.order_key, response.status, expected.status);
         return 1'b0;

@@ -53,6 +53,13 @@ module hix_tb;
 
   localparam real RESET_NS = 80.0;
 
+  // answer bound for requests held by a mover error, TRACKER_ENTRIES + 9 + 12k cycles at 16 entries
+  localparam int ERROR_ANSWER_BASE = 25;
+  localparam int ERROR_ANSWER_STEP = 12;
+
+  // from a freed tracker entry to the request that waited for it, counted like its acceptance
+  localparam int FREED_ENTRY_CYCLES = 8;
+
   // ports of the engine
   logic clk;
   logic rst_n;
@@ -194,11 +201,33 @@ module hix_tb;
   bit [29:0] failed_write_lines [$];
   bit dest_written [bit [29:0]];
   longint last_ar_cycle = 0;
+  longint mover_read_cycle = 0;
+  bit [29:0] mover_read_line;
   longint last_aw_cycle = 0;
 
   // acceptance cycles of a directed group
   bit recording_accepts = 1'b0;
   longint accept_cycles [$];
+
+  // mover responses, and the cycles of requests held by a mover error
+  longint mover_error_cycle = -1;
+  longint mover_response_cycle = 0;
+  bit watching = 1'b0;
+  longint accept_cycle_of [bit [12:0]];
+  longint answer_cycle_of [bit [12:0]];
+  bit [2:0] answer_status_of [bit [12:0]];
+  longint error_answer_cycles [$];
+  longint fill_data_cycles [$];
+  int worst_error_answer = -1;
+
+  // write-backs on tracker IDs, for requests that wait for a free entry
+  typedef struct packed {
+    longint cycle;
+    bit [4:0] entry;
+  } entry_event_t;
+
+  entry_event_t writeback_addresses [$];
+  entry_event_t writeback_responses [$];
 
   // key pool for background traffic: at most three keys and two pointers a key in one old bucket,
   // so a bucket never fills during a resize and both legal insert orders give the same status
@@ -749,6 +778,168 @@ module hix_tb;
         if (waited > limit)
           fail($sformatf("no write of line %h arrived", line));
       end
+    endtask
+
+    // Requests held on a bucket that a mover error stopped. Each is answered within error_answer_bound(k) cycles
+    // of the later of the error response and its own acceptance, where k counts the ERROR answers given in that
+    // time, its own included.
+    static function int error_answer_bound(input int answers);
+      return ERROR_ANSWER_BASE + answers * ERROR_ANSWER_STEP;
+    endfunction
+
+    static function bit bucket_holds(input bit [511:0] bucket, input bit [47:0] pointer);
+      for (int slot = 0; slot < 8; slot++)
+        if (bucket[64 * slot +: 48] == pointer)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    static function int error_answers_between(input longint from, input longint answer);
+      int answers;
+      answers = 0;
+      foreach (error_answer_cycles[j])
+        if (error_answer_cycles[j] > from && error_answer_cycles[j] <= answer)
+          answers++;
+      return answers;
+    endfunction
+
+    static task start_watching();
+      accept_cycle_of.delete();
+      answer_cycle_of.delete();
+      answer_status_of.delete();
+      error_answer_cycles.delete();
+      fill_data_cycles.delete();
+      writeback_addresses.delete();
+      writeback_responses.delete();
+      watching = 1'b1;
+    endtask
+
+    static task wait_answered(input bit [12:0] ids [$], input string what, input int limit = 3000);
+      int waited;
+      waited = 0;
+      forever begin
+        int open;
+        open = 0;
+        foreach (ids[k])
+          if (!answer_cycle_of.exists(ids[k]))
+            open++;
+        if (open == 0)
+          break;
+        @(negedge clk);
+        waited++;
+        if (waited > limit)
+          fail($sformatf("%s: %0d of %0d requests unanswered after %0d cycles", what, open, ids.size(), limit));
+      end
+    endtask
+
+    // Checks the answer order and the bound, counted from start (the error response, or the last mover
+    // response for a bucket that stopped in flight), and keeps the worst time to the last request held at start.
+    static task check_held(input bit [12:0] ids [$], input longint start, input string what);
+      longint answer;
+      longint from;
+      longint last_held;
+      longint worst;
+      int answers;
+      int held;
+      held = 0;
+      last_held = start;
+      worst = 0;
+      foreach (ids[k])
+        if (!answer_cycle_of.exists(ids[k]) || !accept_cycle_of.exists(ids[k]))
+          fail($sformatf("%s: id %0d has no recorded acceptance or answer", what, ids[k]));
+      for (int k = 0; k < ids.size(); k++) begin
+        answer = answer_cycle_of[ids[k]];
+        if (k > 0 && answer <= answer_cycle_of[ids[k - 1]])
+          fail($sformatf("%s: id %0d answered at cycle %0d, not after id %0d at %0d", what, ids[k], answer,
+                         ids[k - 1], answer_cycle_of[ids[k - 1]]));
+        if (answer_status_of[ids[k]] != ST_ERROR)
+          fail($sformatf("%s: id %0d answered with status %0d", what, ids[k], answer_status_of[ids[k]]));
+        from = (accept_cycle_of[ids[k]] > start) ? accept_cycle_of[ids[k]] : start;
+        answers = error_answers_between(from, answer);
+        if (answer - from > longint'(error_answer_bound(answers)))
+          fail($sformatf("%s: request %0d of %0d answered %0d cycles after cycle %0d, with %0d ERROR answers, bound %0d",
+                         what, k + 1, ids.size(), answer - from, from, answers, error_answer_bound(answers)));
+        if (answer - from > worst)
+          worst = answer - from;
+        if (accept_cycle_of[ids[k]] <= start) begin
+          held = k + 1;
+          last_held = answer;
+        end
+      end
+      $display("%s: %0d requests, %0d held at the error and answered within %0d cycles of it, worst %0d cycles",
+               what, ids.size(), held, int'(last_held - start), int'(worst));
+      if (held > 0 && int'(last_held - start) > worst_error_answer)
+        worst_error_answer = int'(last_held - start);
+    endtask
+
+    // Requests on a stopped bucket that found every tracker entry held. Each takes the first entry freed after its
+    // acceptance, by the write response of a write-back or by the answer of an earlier request of the group, that
+    // no flush write-back takes first, which shows as a new write-back address on the entry's ID before the
+    // request is answered. The bound counts from FREED_ENTRY_CYCLES after that cycle.
+    static task check_admitted(input bit [12:0] ids [$], input longint start, input string what, output int worst);
+      entry_event_t freed_events [$];
+      bit event_used [$];
+      bit [4:0] entry_of [$];
+      longint answer;
+      longint accepted;
+      longint from;
+      int picked;
+      int answers;
+      bit reused;
+      worst = 0;
+      foreach (writeback_responses[j]) begin
+        freed_events.push_back(writeback_responses[j]);
+        event_used.push_back(1'b0);
+      end
+      foreach (ids[k]) begin
+        if (!answer_cycle_of.exists(ids[k]) || !accept_cycle_of.exists(ids[k]))
+          fail($sformatf("%s: id %0d has no recorded acceptance or answer", what, ids[k]));
+        entry_of.push_back('0);
+      end
+      for (int k = 0; k < ids.size(); k++) begin
+        answer = answer_cycle_of[ids[k]];
+        accepted = accept_cycle_of[ids[k]];
+        if (k > 0 && answer <= answer_cycle_of[ids[k - 1]])
+          fail($sformatf("%s: id %0d answered at cycle %0d, not after id %0d at %0d", what, ids[k], answer,
+                         ids[k - 1], answer_cycle_of[ids[k - 1]]));
+        if (answer_status_of[ids[k]] != ST_ERROR)
+          fail($sformatf("%s: id %0d answered with status %0d", what, ids[k], answer_status_of[ids[k]]));
+
+        // the entry that this request takes
+        picked = -1;
+        foreach (freed_events[j]) begin
+          if (event_used[j] || freed_events[j].cycle < accepted || freed_events[j].cycle >= answer)
+            continue;
+          reused = 1'b0;
+          foreach (writeback_addresses[i])
+            if (writeback_addresses[i].entry == freed_events[j].entry &&
+                writeback_addresses[i].cycle > freed_events[j].cycle && writeback_addresses[i].cycle < answer)
+              reused = 1'b1;
+          if (!reused && (picked < 0 || freed_events[j].cycle < freed_events[picked].cycle))
+            picked = j;
+        end
+        if (picked < 0)
+          fail($sformatf("%s: no tracker entry was freed for id %0d before its answer", what, ids[k]));
+        event_used[picked] = 1'b1;
+        entry_of[k] = freed_events[picked].entry;
+        freed_events.push_back('{cycle: answer, entry: entry_of[k]});
+        event_used.push_back(1'b0);
+
+        from = freed_events[picked].cycle + FREED_ENTRY_CYCLES;
+        if (accepted > from)
+          from = accepted;
+        if (start > from)
+          from = start;
+        answers = error_answers_between(from, answer);
+        $display("%s: id %0d accepted at cycle %0d, entry %0d freed at %0d, answered %0d cycles after the count starts",
+                 what, ids[k], accepted, entry_of[k], freed_events[picked].cycle, answer - from);
+        if (answer - from > longint'(error_answer_bound(answers)))
+          fail($sformatf("%s: request %0d of %0d answered %0d cycles after cycle %0d, with %0d ERROR answers, bound %0d",
+                         what, k + 1, ids.size(), answer - from, from, answers, error_answer_bound(answers)));
+        if (int'(answer - from) > worst)
+          worst = int'(answer - from);
+      end
+      $display("%s: %0d requests, worst %0d cycles", what, ids.size(), worst);
     endtask
 
     // figures
@@ -2006,67 +2197,34 @@ module hix_tb;
       end
       check_dram();
 
-      step("mover read and write errors stop the mover at the bucket; rst_n and a restore finish the job");
-      for (int e = 0; e < 4; e++) begin
-        bit write_error;
-        bit [28:0] bucket;
-        write_error = (e >= 2);
-        bucket = 29'(20 + 7 * e);
-        pulse_reset(1'b1, 1'b0);
-        start_core(8, 8, 30'h000, 30'h200);
-        build_pool(64, 2, 256);
-        random_traffic(200, 30);
-        wait_quiet();
-        flush_cache();
-        if (write_error)
-          memory.inject_write_error(30'h200 | 30'(bucket), 1'b1, kinds[e % 2]);
-        else
-          memory.inject_read_error(30'(bucket), 1'b1, kinds[e % 2], 1'(e % 2));
-        start_resize();
-        reg_write(REG_CTRL, CTRL_ENABLE | CTRL_MOVER_RUN);
-        wait_error_bit(write_error ? ERROR_MOVER_WRITE : ERROR_MOVER_READ);
-        reg_expect(REG_AXI_ERRORS, 32'(axi_errors));
-        if (axi_errors != 1)
-          fail($sformatf("%0d AXI errors counted by the bench, expected one", axi_errors));
-        cycles(2000);
-        reg_read(REG_CURSOR, cursor);
-        if (cursor > 32'(bucket))
-          fail($sformatf("cursor %0d passed bucket %0d whose move failed", cursor, bucket));
-        // buckets the mover has passed, and buckets it has not reached, still answer
-        for (int i = 0; i < 8; i++) begin
-          if (cursor > 0)
-            single(OP_LOOKUP, key_in(29'(i % cursor)), random_pointer());
-          single(OP_INSERT, key_in(29'(200 + i)), 48'h9900 + 48'(i));
-        end
+      step("mover read and write errors stop the mover at the bucket, whose requests answer ERROR; rst_n and a restore finish the job");
+      worst_error_answer = -1;
+      for (int e = 0; e < 4; e++)
+        mover_error_case(e);
 
-        // the failed bucket stays in the window, so requests on it wait until rst_n drops them
-        mark = answered_count;
-        target = accepted_count + 2;
-        void'(send(OP_INSERT, key_in(bucket), 48'h9a00));
-        void'(send(OP_LOOKUP, key_in(bucket), random_pointer()));
-        wait_until_accepted(target);
-        reg_write(REG_CTRL, CTRL_ENABLE);
-        cycles(500);
-        reg_expect(REG_CURSOR, cursor);
-        if (answered_count != mark || table_model::outstanding_count() != 2)
-          fail("a request on the bucket whose move failed was answered");
-        pulse_reset(1'b1, 1'b0);
-        wait_walk_done();
-        reg_write(REG_GEOMETRY, geometry(8, 8));
-        reg_write(REG_OLD_BASE, 32'h000);
-        reg_write(REG_NEW_BASE, 32'h200);
-        reg_write(REG_CURSOR, cursor);
-        table_model::configure(8, 8, 30'h000, 30'h200);
-        start_resize(29'(cursor));
-        reg_write(REG_CTRL, CTRL_ENABLE | CTRL_MOVER_RUN);
-        if (e == 3) begin
-          traffic_on = 1'b1;
-          commit_resize();
-          traffic_on = 1'b0;
-          stop_mover();
-          check_dram();
-        end
-      end
+      step("a fill error and a mover read error on one line");
+      fill_and_mover_error();
+
+      step("ERROR answers while fills return and other entries replay");
+      error_answers_with_installs();
+
+      step("lookups of the cursor's bucket, claimed behind a fill, after an error on the bucket above");
+      claimed_bucket_lookups();
+
+      step("a probe refused at the error leaves its bucket unstarted");
+      probe_after_stop(1'b0);
+
+      step("a probe in the pipeline at the error is accepted after it, and its read ends the last mover transfer");
+      probe_after_stop(1'b1);
+      step("requests on a stopped bucket wait for a tracker entry held by a flush write-back");
+      requests_without_entry();
+
+      step("after the stop, writes of the guarded registers are refused until rst_n");
+      guarded_writes_after_stop();
+
+      step("a dirty line taken by the probe of a bucket above the saved cursor is lost at the recovery");
+      dirty_line_at_recovery();
+      print_figure("mover_error_answer_cycles", real'(worst_error_answer));
       require_statuses(8'b1000_0000);
 
       step("a fill error on a miss that took a victim way, then requests on its set");
@@ -2097,6 +2255,890 @@ module hix_tb;
       end
       reg_expect(REG_AXI_ERRORS, 32'(axi_errors));
       check_dram();
+    endtask
+
+    // A mover error on bucket b of a resize at N = 8, with requests held on b, traffic on far buckets while the
+    // answers go out, then rst_n and a restore. Case 0 and 1 fail the read of b, and case 2 and 3 a destination
+    // write. In case 0 the read of b - 1 is still out at the error, so b - 1 stops too. Case 1 pulses rst_n
+    // during the answers. In case 2 the buckets from b - 21 up wait for the upper write of b - 21 and pass after
+    // the stop. In case 3 the probe of b takes its dirty line, and the resize runs to the end after the restore.
+    static task mover_error_case(input int e);
+      bit write_error;
+      bit [1:0] kind;
+      bit [28:0] bucket;
+      bit [28:0] below;
+      bit [29:0] failed_line;
+      bit [31:0] cursor_reached;
+      bit [31:0] cursor_final;
+      bit [31:0] cursor;
+      bit [63:0] key_low;
+      bit [63:0] key_high;
+      bit [63:0] dirty_key;
+      bit [12:0] held [$];
+      bit [12:0] held_below [$];
+      bit [12:0] later [$];
+      bit aligned;
+      longint mark;
+      longint target;
+      int waited;
+
+      write_error = (e >= 2);
+      kind = e[0] ? DECERR : SLVERR;
+      bucket = 29'(20 + 7 * e);
+      below = bucket - ((e == 2) ? 29'd21 : 29'd1);
+      pulse_reset(1'b1, 1'b0);
+      start_core(8, 8, 30'h000, 30'h200);
+      build_pool(64, 2, 256);
+      random_traffic(200, 30);
+      wait_quiet();
+      flush_cache();
+
+      // far buckets, cached before the resize, carry the traffic while the answers go out
+      for (int k = pool_keys.size() - 1; k >= 0; k--)
+        if (table_model::old_index(pool_keys[k]) < 29'd96) begin
+          pool_keys.delete(k);
+          pool_pointers.delete(k);
+        end
+      foreach (pool_keys[k])
+        void'(send(OP_LOOKUP, pool_keys[k], random_pointer()));
+      wait_quiet();
+      if (e == 3) begin
+        dirty_key = key_in(bucket, 1'b1);
+        single(OP_INSERT, dirty_key, 48'h9d00);
+      end
+
+      // error and holds
+      if (write_error) begin
+        failed_line = 30'h200 | 30'(bucket) | ((e == 3) ? 30'h100 : 30'h000);
+        memory.inject_write_error(failed_line, 1'b1, kind);
+        memory.hold_write(failed_line);
+      end
+      else begin
+        failed_line = 30'(bucket);
+        memory.inject_read_error(failed_line, 1'b1, kind, 1'(e));
+        memory.hold_read(failed_line);
+      end
+      if (e == 0)
+        memory.hold_read(30'(below));
+      if (e == 2)
+        memory.hold_write(30'h300 | 30'(below));
+      cursor_reached = (e == 0 || e == 2) ? 32'(below) : 32'(bucket);
+      cursor_final = (e == 0) ? 32'(below) : 32'(bucket);
+
+      start_resize();
+      reg_write(REG_CTRL, CTRL_ENABLE | CTRL_MOVER_RUN);
+      wait_cursor(cursor_reached);
+      if (write_error)
+        wait_write_held(failed_line);
+      else
+        wait_read_issued(failed_line);
+      if (e == 2) begin
+        wait_write_held(30'h300 | 30'(below));
+        waited = 0;
+        for (int i = 1; i < 21; i++)
+          while (!table_model::is_split(below + 29'(i))) begin
+            @(negedge clk);
+            waited++;
+            if (waited > 20000)
+              fail($sformatf("bucket %0d not moved while the cursor waits below it", below + 29'(i)));
+          end
+      end
+
+      // requests held in the window before the error
+      table_model::stopped_line[30'(bucket)] = 1'b1;
+      if (e == 0)
+        table_model::stopped_line[30'(below)] = 1'b1;
+      start_watching();
+      key_low = key_in(bucket, 1'b0);
+      key_high = key_in(bucket, 1'b1);
+      mark = answered_count;
+      target = accepted_count;
+      held.push_back(send(OP_INSERT, key_low, 48'h9a00 + 48'(e)));
+      if (e != 2)
+        held.push_back(send(OP_LOOKUP, key_low, random_pointer()));
+      if (write_error)
+        held.push_back(send(OP_INSERT, key_high, 48'd0));
+      held.push_back(send(OP_DELETE, key_high, 48'h9b00));
+      if (e == 0) begin
+        held_below.push_back(send(OP_INSERT, key_in(below, 1'b1), 48'h9c00));
+        held_below.push_back(send(OP_LOOKUP, key_in(below, 1'b0), random_pointer()));
+      end
+      wait_until_accepted(target + held.size() + held_below.size());
+      cycles(40);
+      if (answered_count != mark)
+        fail("a request held in the mover window was answered before the error");
+
+      // the error response arrives while requests on the bucket are accepted back to back
+      mover_error_cycle = -1;
+      if (write_error) begin
+        held.push_back(send(OP_LOOKUP, key_high, random_pointer()));
+        held.push_back(send(OP_LOOKUP, key_low, random_pointer()));
+        wait_until_accepted(target + held.size() + held_below.size() - 1);
+        memory.release_write(failed_line);
+      end
+      else begin
+        memory.release_read(failed_line);
+        waited = 0;
+        while (!(m_axi_rvalid && m_axi_rready && m_axi_rid[5] && !m_axi_rlast && memory.read_active &&
+                 memory.read_current.line == failed_line)) begin
+          @(negedge clk);
+          waited++;
+          if (waited > 2000)
+            fail($sformatf("the failing read of line %h never started", failed_line));
+        end
+      end
+      waited = 0;
+      while (mover_error_cycle < 0 || cycle < mover_error_cycle + 2) begin
+        if (pending.size() < 2)
+          held.push_back(send(OP_LOOKUP, held.size() % 2 == 0 ? key_low : key_high, random_pointer()));
+        @(negedge clk);
+        waited++;
+        if (waited > 40)
+          fail("no mover error response after its release");
+      end
+      traffic_lookup_percent = 60;
+      traffic_on = 1'b1;
+
+      if (e == 1) begin
+        // rst_n once the first answer is out, so the others are dropped with the rest of the engine
+        waited = 0;
+        while (!answer_cycle_of.exists(held[0])) begin
+          @(negedge clk);
+          waited++;
+          if (waited > error_answer_bound(1))
+            fail("no ERROR answer after the mover error");
+        end
+        cycles(3);
+        if (!table_model::is_outstanding(held[held.size() - 1]))
+          fail("every request on the failed bucket was answered before rst_n");
+        traffic_on = 1'b0;
+        pulse_reset(1'b1, 1'b0);
+        pending.delete();
+        watching = 1'b0;
+        cursor = cursor_final;
+      end
+      else begin
+        wait_answered(held, "requests held on the failed bucket");
+        cycles(40);
+        traffic_on = 1'b0;
+        waited = 0;
+        while (pending.size() > 0 || table_model::outstanding_count() > ((e == 0) ? held_below.size() : 0)) begin
+          @(negedge clk);
+          waited++;
+          if (waited > 20000)
+            fail("traffic on far buckets not answered during the ERROR answers");
+        end
+        aligned = 1'b0;
+        foreach (held[k])
+          if (accept_cycle_of[held[k]] == mover_error_cycle)
+            aligned = 1'b1;
+        if (!aligned)
+          fail($sformatf("no request on the failed bucket was accepted in the error's cycle %0d", mover_error_cycle));
+        check_held(held, mover_error_cycle, "failed bucket");
+
+        // Requests accepted later on the stopped bucket, enough of them to take every tracker entry while the
+        // first are answered.
+        for (int k = 0; k < 24; k++)
+          later.push_back(send((k % 3 == 1) ? OP_INSERT : (k % 3 == 2) ? OP_DELETE : OP_LOOKUP,
+                               k[0] ? key_high : key_low, 48'h9e00 + 48'(k)));
+        wait_answered(later, "requests accepted after the answers");
+        check_held(later, mover_error_cycle, "accepted later");
+
+        if (e == 0) begin
+          // b - 1 comes to rest loaded and unsplit, and its requests answer ERROR once the mover settles
+          memory.release_read(30'(below));
+          wait_answered(held_below, "requests held on the bucket below");
+          check_held(held_below, mover_response_cycle, "bucket below");
+        end
+        if (e == 2) begin
+          // The cursor passes these buckets one a cycle as the mover comes to rest, so none may answer ERROR.
+          // The last four pass more than TRACKER_ENTRIES cycles after the first.
+          target = accepted_count;
+          held_below.push_back(send(OP_LOOKUP, key_in(below, 1'b0), random_pointer()));
+          for (int i = 0; i < 8; i++) begin
+            held_below.push_back(send(OP_LOOKUP, key_in(bucket - 29'd4 + 29'(i % 4), i[0]), random_pointer()));
+            if (i % 3 == 0)
+              held_below.push_back(send(OP_INSERT, key_in(bucket - 29'd4 + 29'(i % 4), 1'b1), 48'h9c00 + 48'(i)));
+          end
+          wait_until_accepted(target + held_below.size());
+          cycles(40);
+          if (table_model::outstanding_count() != held_below.size())
+            fail("a request on a bucket waiting for the cursor was answered early");
+
+          // the other transfers in flight at the stop end first, so the mover comes to rest as the cursor moves
+          waited = 0;
+          while (memory.reads.size() > 0 || memory.read_active || memory.write_addresses.size() > 0 ||
+                 memory.responses.size() + (memory.response_active ? 1 : 0) > 1) begin
+            @(negedge clk);
+            waited++;
+            if (waited > 20000)
+              fail("mover transfers still outstanding after the stop");
+          end
+          cycles(20);
+          memory.release_write(30'h300 | 30'(below));
+          wait_answered(held_below, "requests on the buckets that pass after the stop");
+        end
+        watching = 1'b0;
+
+        // status, counters and cursor as before
+        wait_error_bit(write_error ? ERROR_MOVER_WRITE : ERROR_MOVER_READ);
+        reg_expect(REG_ERROR, 32'h1 << (write_error ? ERROR_MOVER_WRITE : ERROR_MOVER_READ));
+        reg_expect(REG_AXI_ERRORS, 32'(axi_errors));
+        if (axi_errors != 1)
+          fail($sformatf("%0d AXI errors counted by the bench, expected one", axi_errors));
+        wait_status(STATUS_MOVER_BUSY, 1'b0);
+        reg_read(REG_CURSOR, cursor);
+        if (cursor != cursor_final)
+          fail($sformatf("cursor %0d after the error on bucket %0d, expected %0d", cursor, bucket, cursor_final));
+
+        // buckets the mover has passed, and buckets it has not reached, still answer
+        for (int i = 0; i < 8; i++) begin
+          single(OP_LOOKUP, key_in(29'(i % cursor)), random_pointer());
+          single(OP_INSERT, key_in(29'(200 + i)), 48'h9900 + 48'(i));
+        end
+        reg_write(REG_CTRL, CTRL_ENABLE);
+        cycles(500);
+        reg_expect(REG_CURSOR, cursor);
+        reg_expect(REG_STATUS, 32'h0, 32'h1 << STATUS_MOVER_BUSY);
+        pulse_reset(1'b1, 1'b0);
+      end
+
+      // restore from the saved cursor
+      wait_walk_done();
+      reg_write(REG_GEOMETRY, geometry(8, 8));
+      reg_write(REG_OLD_BASE, 32'h000);
+      reg_write(REG_NEW_BASE, 32'h200);
+      reg_write(REG_CURSOR, cursor);
+      table_model::configure(8, 8, 30'h000, 30'h200);
+      start_resize(29'(cursor));
+      reg_write(REG_CTRL, CTRL_ENABLE | CTRL_MOVER_RUN);
+      single(OP_INSERT, key_low, 48'h9f00);
+      single(OP_LOOKUP, key_low, random_pointer());
+      if (e == 3) begin
+        // the dirty line that the probe took was never written, so its insert is gone
+        single(OP_LOOKUP, dirty_key, random_pointer());
+        traffic_on = 1'b1;
+        commit_resize();
+        traffic_on = 1'b0;
+        stop_mover();
+        check_dram();
+      end
+    endtask
+
+    // The probe of bucket 0 finds the fill of an insert outstanding, so it claims the bucket, and later requests
+    // park in the window behind the fill. The fill fails, the probe then goes ahead and its read fails too.
+    static task fill_and_mover_error();
+      bit [63:0] key;
+      bit [63:0] key_other;
+      bit [12:0] held [$];
+      bit [12:0] later [$];
+      longint target;
+
+      pulse_reset(1'b1, 1'b0);
+      start_core(8, 8, 30'h000, 30'h200);
+      key = key_in(29'd0, 1'b0);
+      key_other = key_in(29'd0, 1'b1);
+      memory.inject_read_error(30'h000, 1'b0, SLVERR, 1'b1);
+      memory.hold_read(30'h000);
+      table_model::error_line[30'h000] = 1'b1;
+      table_model::stopped_line[30'h000] = 1'b1;
+      start_watching();
+      held.push_back(send(OP_INSERT, key, 48'h7100));
+      wait_read_issued(30'h000);
+      memory.inject_read_error(30'h000, 1'b1, DECERR, 1'b0);
+      start_resize();
+      reg_write(REG_CTRL, CTRL_ENABLE | CTRL_MOVER_RUN);
+      cycles(60);
+      target = accepted_count;
+      held.push_back(send(OP_LOOKUP, key, random_pointer()));
+      held.push_back(send(OP_INSERT, key_other, 48'h7200));
+      held.push_back(send(OP_DELETE, key, 48'h7100));
+      wait_until_accepted(target + 3);
+      cycles(20);
+      if (table_model::outstanding_count() != 4)
+        fail("a request on the line of the held fill was answered early");
+      memory.release_read(30'h000);
+      wait_error_bit(ERROR_MOVER_READ);
+      wait_answered(held, "requests behind the failed fill and the failed mover read");
+      check_held(held, mover_error_cycle, "fill and mover read");
+      later.push_back(send(OP_LOOKUP, key_other, random_pointer()));
+      wait_answered(later, "request accepted after both errors");
+      check_held(later, mover_error_cycle, "accepted after both errors");
+      watching = 1'b0;
+      reg_expect(REG_ERROR, (32'h1 << ERROR_FILL) | (32'h1 << ERROR_MOVER_READ));
+      reg_expect(REG_AXI_ERRORS, 32'd2);
+      wait_status(STATUS_MOVER_BUSY, 1'b0);
+      reg_expect(REG_CURSOR, 32'd0);
+    endtask
+
+    // A failed mover read on bucket b while fills of other lines return and other entries replay. Inserts on
+    // sets 210 to 213 miss, and their fills return right behind the error response, the fill of 211 with an
+    // error. Both ways of set 200 wait for held fills, so four lookups of other lines of that set find no
+    // victim and replay in every free array slot until those fills return after the ERROR answers. Every one
+    // of these entries is below the requests held on b and on b + 1, which the mover had already read, so
+    // without their priority the installs and replays would be offered ahead of the ERROR answers. Then, with
+    // rsp_ready low, requests on b, b + 1 and b + 2 wait for a full response queue together. A dirty line in
+    // way 0 of b's set must survive the answers.
+    static task error_answers_with_installs();
+      bit [28:0] bucket;
+      bit [63:0] key;
+      bit [63:0] dirty_key;
+      bit [29:0] set_lines [$];
+      bit [29:0] spare_lines [$];
+      bit [29:0] fill_lines [$];
+      bit [12:0] held [$];
+      bit [12:0] set_fills [$];
+      bit [12:0] spares [$];
+      bit [12:0] set_lookups [$];
+      bit [12:0] fills [$];
+      bit [12:0] held_above [$];
+      bit [12:0] later [$];
+      bit [63:0] above_keys [$];
+      longint target;
+      longint first_answer;
+      longint last_answer;
+      int returned;
+      int installs;
+      int waited;
+      int quiet_cycles;
+
+      pulse_reset(1'b1, 1'b0);
+      start_core(11, 8, 30'h000, 30'h1000);
+      bucket = 29'd6;
+      memory.inject_read_error(30'(bucket), 1'b1, SLVERR, 1'b1);
+      memory.hold_read(30'(bucket));
+      start_resize();
+      reg_write(REG_CTRL, CTRL_ENABLE | CTRL_MOVER_RUN);
+      wait_cursor(32'(bucket));
+      wait_read_issued(30'(bucket));
+      dirty_key = key_in(bucket + 29'd256);
+      single(OP_INSERT, dirty_key, 48'h6300);
+
+      // the mover finishes the rest of its window, so that it comes to rest right after the error
+      waited = 0;
+      quiet_cycles = 0;
+      while (quiet_cycles < 50) begin
+        int mover_reads;
+        mover_reads = 0;
+        foreach (memory.reads[k])
+          if (memory.reads[k].id[5])
+            mover_reads++;
+        if (mover_reads == 1 && !memory.read_active && memory.write_addresses.size() == 0 &&
+            memory.responses.size() == 0 && !memory.response_active)
+          quiet_cycles++;
+        else
+          quiet_cycles = 0;
+        @(negedge clk);
+        waited++;
+        if (waited > 20000)
+          fail("the mover still moves buckets of its window");
+      end
+
+      // Inserts on sets 220 to 223 keep the entries that the lookups of set 200 take later, because those
+      // lookups would leave no array slot for the requests on b.
+      start_watching();
+      target = accepted_count;
+      for (int t = 0; t < 2; t++) begin
+        key = key_in(29'(200 + 256 * t));
+        set_lines.push_back(line_of(key));
+        memory.hold_read(line_of(key));
+        set_fills.push_back(send(OP_INSERT, key, 48'h6000 + 48'(t)));
+      end
+      for (int i = 0; i < 4; i++) begin
+        key = key_in(29'(220 + i));
+        spare_lines.push_back(line_of(key));
+        memory.hold_read(line_of(key));
+        spares.push_back(send(OP_INSERT, key, 48'h6010 + 48'(i)));
+      end
+      for (int s = 210; s < 214; s++) begin
+        key = key_in(29'(s));
+        fill_lines.push_back(line_of(key));
+        memory.hold_read(line_of(key));
+        fills.push_back(send(OP_INSERT, key, 48'h6100 + 48'(s)));
+        if (s == 211) begin
+          memory.inject_read_error(line_of(key), 1'b0, DECERR, 1'b0);
+          table_model::error_line[line_of(key)] = 1'b1;
+        end
+      end
+      wait_until_accepted(target + set_fills.size() + spares.size() + fills.size());
+      foreach (set_lines[k])
+        wait_read_issued(set_lines[k]);
+      foreach (spare_lines[k])
+        wait_read_issued(spare_lines[k]);
+      foreach (fill_lines[k])
+        wait_read_issued(fill_lines[k]);
+
+      // Requests held in the window on b and b + 1, in the entries above. The mover has split the buckets above
+      // b but cannot pass them, so the model already routes their keys to the destination lines.
+      table_model::stopped_line[30'(bucket)] = 1'b1;
+      for (int i = 1; i < 3; i++) begin
+        above_keys.push_back(key_in(bucket + 29'(i)));
+        table_model::stopped_line[line_of(above_keys[i - 1])] = 1'b1;
+        table_model::stopped_line[table_model::new_line(table_model::new_index(above_keys[i - 1]))] = 1'b1;
+      end
+      target = accepted_count;
+      for (int k = 0; k < 4; k++) begin
+        held.push_back(send((k % 3 == 0) ? OP_INSERT : (k % 3 == 1) ? OP_LOOKUP : OP_DELETE, key_in(bucket, k[0]),
+                            48'h6200 + 48'(k)));
+        if (k < 2)
+          held_above.push_back(send((k == 0) ? OP_INSERT : OP_LOOKUP, above_keys[0], 48'h6210));
+      end
+      wait_until_accepted(target + held.size() + held_above.size());
+      cycles(320);
+
+      // the lookups without a victim take the entries of the inserts on sets 220 to 223
+      foreach (spare_lines[k])
+        memory.release_read(spare_lines[k]);
+      wait_answered(spares, "inserts on sets 220 to 223");
+      target = accepted_count;
+      for (int t = 2; t < 6; t++)
+        set_lookups.push_back(send(OP_LOOKUP, key_in(29'(200 + 256 * t)), random_pointer()));
+      wait_until_accepted(target + set_lookups.size());
+      cycles(20);
+      foreach (held[k])
+        if (answer_cycle_of.exists(held[k]))
+          fail("a request held in the mover window was answered before the error");
+      foreach (held_above[k])
+        if (answer_cycle_of.exists(held_above[k]))
+          fail("a request held in the mover window was answered before the error");
+
+      // The failing read was issued first, so the fills of sets 210 to 213, due by now, return right behind
+      // its error response. Set 200 follows once b is answered, or 200 cycles on.
+      mover_error_cycle = -1;
+      memory.release_read(30'(bucket));
+      foreach (fill_lines[k])
+        memory.release_read(fill_lines[k]);
+      waited = 0;
+      while (!answer_cycle_of.exists(held[held.size() - 1]) && waited < 200) begin
+        @(negedge clk);
+        waited++;
+      end
+      foreach (set_lines[k])
+        memory.release_read(set_lines[k]);
+      wait_answered(held, "requests held on the failed bucket");
+      wait_answered(held_above, "requests held on the bucket above");
+      wait_answered(fills, "inserts on sets 210 to 213");
+      wait_answered(set_fills, "fills on set 200");
+      wait_answered(set_lookups, "lookups that waited for a victim");
+      check_held(held, mover_error_cycle, "failed bucket with fills");
+      check_held(held_above, mover_response_cycle, "bucket above");
+
+      // fills returned, and lookups replayed, in the cycles of the ERROR answers
+      first_answer = answer_cycle_of[held[0]];
+      last_answer = answer_cycle_of[held[held.size() - 1]];
+      returned = 0;
+      foreach (fill_data_cycles[k])
+        if (fill_data_cycles[k] > mover_error_cycle && fill_data_cycles[k] < first_answer)
+          returned++;
+      installs = 0;
+      foreach (fills[k])
+        if (answer_cycle_of[fills[k]] > first_answer && answer_cycle_of[fills[k]] < last_answer)
+          installs++;
+      $display("failed bucket with fills: %0d fills returned before the first ERROR answer, %0d installs between them",
+               returned, installs);
+      if (returned == 0 || installs == 0)
+        fail("no fill returned before the first ERROR answer, or no install was answered between them");
+      foreach (set_lookups[k])
+        if (answer_cycle_of[set_lookups[k]] < last_answer)
+          fail($sformatf("lookup id %0d without a victim answered before the last ERROR answer", set_lookups[k]));
+
+      // With rsp_ready low the response queue fills, and then the next request on each of b, b + 1 and b + 2
+      // is ready to answer at once. Only their order within a bucket is fixed.
+      ready_hold_low = 1'b1;
+      for (int k = 0; k < 12; k++)
+        later.push_back(send((k % 3 == 0) ? OP_INSERT : OP_LOOKUP,
+                             (k % 3 == 0) ? key_in(bucket, k[0]) : above_keys[(k % 3) - 1], 48'h6400 + 48'(k)));
+      cycles(200);
+      ready_hold_low = 1'b0;
+      wait_answered(later, "requests answered behind a full response queue");
+      watching = 1'b0;
+      single(OP_LOOKUP, dirty_key, random_pointer());
+      reg_expect(REG_ERROR, (32'h1 << ERROR_FILL) | (32'h1 << ERROR_MOVER_READ));
+      wait_status(STATUS_MOVER_BUSY, 1'b0);
+      reg_expect(REG_CURSOR, 32'(bucket));
+    endtask
+
+    // A lookup of the cursor's bucket c misses and the probe of c is refused behind its fill, which claims c. The
+    // fill returns and the lookup hits. The probe of c is then issued again and takes the line, and the mover
+    // reads c + 1, which fails while the low destination write of c is held, so c stops in flight. Lookups of c
+    // accepted after the error answer ERROR, counted from the response of that write, and lookups of a bucket
+    // that the cursor has passed and of one that the mover has not reached answer as before.
+    static task claimed_bucket_lookups();
+      bit [28:0] bucket;
+      bit [29:0] line;
+      bit [29:0] low_line;
+      bit [63:0] key;
+      bit [63:0] key_passed;
+      bit [63:0] key_far;
+      bit [12:0] first [$];
+      bit [12:0] held [$];
+      bit [12:0] others [$];
+      int waited;
+      int quiet_cycles;
+
+      pulse_reset(1'b1, 1'b0);
+      start_core(8, 8, 30'h000, 30'h200);
+      bucket = 29'd5;
+      line = 30'(bucket);
+      low_line = 30'h200 | 30'(bucket);
+      key = key_in(bucket, 1'b0);
+      key_passed = key_in(29'd2, 1'b1);
+      key_far = key_in(29'd100, 1'b0);
+      single(OP_INSERT, key, 48'h8100);
+      single(OP_INSERT, key_passed, 48'h8200);
+      single(OP_INSERT, key_far, 48'h8300);
+      flush_cache();
+
+      // the lookup's fill is held while the cursor reaches c and the probe of c is refused behind it
+      memory.hold_read(line);
+      memory.hold_write(low_line);
+      memory.inject_read_error(line + 30'd1, 1'b1, SLVERR, 1'b0);
+      memory.hold_read(line + 30'd1);
+      start_watching();
+      first.push_back(send(OP_LOOKUP, key, random_pointer()));
+      wait_read_issued(line);
+      start_resize();
+      reg_write(REG_CTRL, CTRL_ENABLE | CTRL_MOVER_RUN);
+      wait_cursor(32'(bucket));
+      cycles(100);
+      if (!table_model::is_outstanding(first[0]))
+        fail("the lookup of the claimed bucket was answered before its fill returned");
+      memory.release_read(line);
+      wait_answered(first, "lookup whose fill the probe was refused behind", 2000);
+
+      // the mover comes to rest with only the low write of c and the read of c + 1 outstanding
+      wait_write_held(low_line);
+      wait_read_issued(line + 30'd1);
+      waited = 0;
+      quiet_cycles = 0;
+      while (quiet_cycles < 50) begin
+        if (memory.reads.size() == 1 && !memory.read_active && memory.write_addresses.size() == 0 &&
+            memory.responses.size() == 1 && !memory.response_active)
+          quiet_cycles++;
+        else
+          quiet_cycles = 0;
+        @(negedge clk);
+        waited++;
+        if (waited > 20000)
+          fail("the mover still moves the buckets above the claimed one");
+      end
+
+      // the error on c + 1, then lookups of c and of other buckets
+      mover_error_cycle = -1;
+      memory.release_read(line + 30'd1);
+      waited = 0;
+      while (mover_error_cycle < 0) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 40)
+          fail("no mover error response after its release");
+      end
+      table_model::stopped_line[line] = 1'b1;
+      held.push_back(send(OP_LOOKUP, key, random_pointer()));
+      others.push_back(send(OP_LOOKUP, key_passed, random_pointer()));
+      held.push_back(send(OP_LOOKUP, key_in(bucket, 1'b1), random_pointer()));
+      others.push_back(send(OP_LOOKUP, key_far, random_pointer()));
+      held.push_back(send(OP_LOOKUP, key, random_pointer()));
+      wait_answered(others, "lookups of the passed and the unreached bucket", 2000);
+      cycles(20);
+      memory.release_write(low_line);
+      wait_answered(held, "lookups of the claimed bucket after the error");
+      check_held(held, mover_response_cycle, "claimed bucket");
+      watching = 1'b0;
+
+      reg_expect(REG_ERROR, 32'h1 << ERROR_MOVER_READ);
+      wait_status(STATUS_MOVER_BUSY, 1'b0);
+      reg_expect(REG_CURSOR, 32'(bucket));
+    endtask
+
+    // The read of bucket b fails while the probe of b + 1 is refused behind the write-back of its dirty line. If the
+    // error response comes first, b + 1 is left unstarted and its lookups answer as usual once the write is answered.
+    // If the write response comes just before it, the mover is still probing the buckets above when the error
+    // arrives, and a probe in the pipeline then is still accepted, so its read goes out after the error. The reads
+    // above b are held, and the lookups of the bucket read last answer ERROR only after the response of that read,
+    // within the bound counted from it.
+    static task probe_after_stop(input bit write_first);
+      bit [28:0] bucket;
+      bit [29:0] line;
+      bit [29:0] above;
+      bit [29:0] last_line;
+      bit [12:0] held [$];
+      int waited;
+
+      pulse_reset(1'b1, 1'b0);
+      start_core(10, 8, 30'h000, 30'h800);
+      bucket = 29'd20;
+      line = 30'(bucket);
+      above = line + 30'd1;
+
+      // the dirty line of b + 1 is evicted by two misses in its set, and its write-back is held
+      single(OP_INSERT, key_in(bucket + 29'd1), 48'h8400);
+      single(OP_LOOKUP, key_in(bucket + 29'd257), random_pointer());
+      memory.hold_write(above);
+      void'(send(OP_LOOKUP, key_in(bucket + 29'd513), random_pointer()));
+      wait_write_held(above);
+      wait_quiet();
+
+      // the cursor waits at b for its failing read, and no bucket above is read
+      memory.inject_read_error(line, 1'b1, SLVERR, 1'b1);
+      for (int i = 0; i <= 32; i++)
+        memory.hold_read(line + 30'(i));
+      start_resize();
+      reg_write(REG_CTRL, CTRL_ENABLE | CTRL_MOVER_RUN);
+      wait_cursor(32'(bucket));
+      wait_read_issued(line);
+      cycles(50);
+      if (memory.read_waiting(above))
+        fail("the bucket above was read while its write-back was held");
+
+      // the write response and the error response, eight cycles apart
+      mover_error_cycle = -1;
+      if (write_first) begin
+        memory.release_write(above);
+        cycles(8);
+      end
+      memory.release_read(line);
+      waited = 0;
+      while (mover_error_cycle < 0) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 40)
+          fail("no mover error response after its release");
+      end
+
+      if (!write_first) begin
+        // no probe is issued after the stop, so the bucket above stays unstarted
+        cycles(8);
+        memory.release_write(above);
+        cycles(100);
+        if (mover_read_cycle > mover_error_cycle)
+          fail("a mover read was issued after the error while the probe of the bucket above was refused");
+        memory.release_read(above);
+        for (int k = 0; k < 3; k++)
+          void'(send(OP_LOOKUP, key_in(bucket + 29'd1, k[0]), random_pointer()));
+        wait_quiet();
+        reg_expect(REG_ERROR, 32'h1 << ERROR_MOVER_READ);
+        wait_status(STATUS_MOVER_BUSY, 1'b0);
+        reg_expect(REG_CURSOR, 32'(bucket));
+        return;
+      end
+
+      cycles(40);
+      if (mover_read_cycle <= mover_error_cycle)
+        fail("no mover read was issued after the error");
+      last_line = mover_read_line;
+      $display("probe after stop: error at cycle %0d, read of line %h issued at cycle %0d", mover_error_cycle,
+               last_line, mover_read_cycle);
+
+      // the other reads end first
+      for (int i = 1; i <= 32; i++)
+        if (line + 30'(i) != last_line)
+          memory.release_read(line + 30'(i));
+      waited = 0;
+      while (memory.read_active || memory.reads.size() != 1) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 2000)
+          fail("mover reads of the buckets above still outstanding");
+      end
+
+      // lookups of the bucket read last wait for the response of that read
+      table_model::stopped_line[last_line] = 1'b1;
+      start_watching();
+      for (int k = 0; k < 3; k++)
+        held.push_back(send(OP_LOOKUP, key_in(29'(last_line), k[0]), random_pointer()));
+      wait_until_accepted(accepted_count + 3);
+      cycles(100);
+      foreach (held[k])
+        if (answer_cycle_of.exists(held[k]))
+          fail("a lookup was answered ERROR before the response of the last mover read");
+      memory.release_read(last_line);
+      wait_answered(held, "lookups of the bucket read after the error");
+      check_held(held, mover_response_cycle, "bucket read after the error");
+      watching = 1'b0;
+
+      reg_expect(REG_ERROR, 32'h1 << ERROR_MOVER_READ);
+      wait_status(STATUS_MOVER_BUSY, 1'b0);
+      reg_expect(REG_CURSOR, 32'(bucket));
+    endtask
+
+    // The read of bucket 20 fails while the buckets below it are in flight, so they stop too and the cursor stays
+    // at or below 20. Before the resize, inserts leave the lines of buckets 100 to 119 dirty.
+    static task stop_with_dirty_lines(output bit [63:0] dirty_keys [$], output bit [28:0] stopped);
+      bit [31:0] cursor;
+      pulse_reset(1'b1, 1'b0);
+      start_core(8, 8, 30'h000, 30'h200);
+      dirty_keys.delete();
+      for (int i = 0; i < 20; i++) begin
+        dirty_keys.push_back(key_in(29'(100 + i)));
+        single(OP_INSERT, dirty_keys[i], 48'h5100 + 48'(i));
+      end
+      memory.inject_read_error(30'd20, 1'b1, SLVERR, 1'b1);
+      start_resize();
+      reg_write(REG_CTRL, CTRL_ENABLE | CTRL_MOVER_RUN);
+      wait_error_bit(ERROR_MOVER_READ);
+      reg_write(REG_CTRL, CTRL_ENABLE);
+      wait_status(STATUS_MOVER_BUSY, 1'b0);
+      reg_read(REG_CURSOR, cursor);
+      if (cursor > 32'd20)
+        fail($sformatf("cursor %0d after the error on bucket 20", cursor));
+      stopped = 29'(cursor);
+      table_model::stopped_line[30'(stopped)] = 1'b1;
+    endtask
+
+    // Flush write-backs hold every tracker entry while requests on the stopped bucket arrive, so those wait in the
+    // request stage. The write-backs are answered one at a time, and the flush's next steps take the entries that
+    // the first responses free, because by then the flush has waited longer than MOVER_SLOT_GAP.
+    static task requests_without_entry();
+      bit [63:0] dirty_keys [$];
+      bit [12:0] later [$];
+      bit [28:0] stopped;
+      int held;
+      int waited;
+      int worst;
+
+      stop_with_dirty_lines(dirty_keys, stopped);
+      foreach (dirty_keys[k])
+        memory.hold_write(line_of(dirty_keys[k]));
+      start_watching();
+      reg_write(REG_COMMAND, COMMAND_FLUSH);
+      waited = 0;
+      do begin
+        held = 0;
+        foreach (dirty_keys[k])
+          if (memory.write_waiting(line_of(dirty_keys[k])))
+            held++;
+        @(negedge clk);
+        waited++;
+        if (waited > 20000)
+          fail("flush write-backs not held");
+      end while (held < 16);
+
+      later.push_back(send(OP_LOOKUP, key_in(stopped), random_pointer()));
+      later.push_back(send(OP_INSERT, key_in(stopped, 1'b1), 48'h5200));
+      cycles(200);
+      foreach (later[k])
+        if (answer_cycle_of.exists(later[k]))
+          fail("a request was answered while every tracker entry was held");
+      foreach (dirty_keys[k]) begin
+        memory.release_write(line_of(dirty_keys[k]));
+        cycles(60);
+      end
+      wait_answered(later, "requests that waited for a tracker entry");
+      check_admitted(later, mover_error_cycle, "accepted while every entry was held", worst);
+      print_figure("mover_error_freed_entry_cycles", real'(worst));
+      watching = 1'b0;
+      wait_status(STATUS_FLUSH_BUSY, 1'b0);
+    endtask
+
+    // Once a flush has emptied the engine after the stop, the guard of GEOMETRY, the bases and CURSOR would be open,
+    // but the stop keeps them refused until rst_n, and an insert on the stopped bucket still answers ERROR.
+    static task guarded_writes_after_stop();
+      bit [63:0] dirty_keys [$];
+      bit [28:0] stopped;
+
+      stop_with_dirty_lines(dirty_keys, stopped);
+      flush_cache();
+      wait_quiet();
+      wait_memory_idle();
+      expect_status_bits((32'h1 << STATUS_DRAINED) | (32'h1 << STATUS_CACHE_EMPTY) | (32'h1 << STATUS_MOVER_BUSY),
+                         (32'h1 << STATUS_DRAINED) | (32'h1 << STATUS_CACHE_EMPTY));
+      reg_write_refused(REG_CURSOR, 32'(stopped));
+      reg_write_refused(REG_GEOMETRY, geometry(8, 8));
+      reg_write_refused(REG_OLD_BASE, 32'h000);
+      reg_write_refused(REG_NEW_BASE, 32'h200);
+      reg_write_refused(REG_COMMAND, COMMAND_RESIZE_START);
+      reg_expect(REG_CURSOR, 32'(stopped));
+      start_watching();
+      single(OP_INSERT, key_in(stopped), 48'h5300);
+      single(OP_LOOKUP, key_in(stopped, 1'b1), random_pointer());
+      watching = 1'b0;
+      if (answer_status_of.size() != 2)
+        fail($sformatf("%0d answers on the stopped bucket, expected 2", answer_status_of.size()));
+      foreach (answer_status_of[id])
+        if (answer_status_of[id] != ST_ERROR)
+          fail($sformatf("id %0d on the stopped bucket answered with status %0d after the refused writes", id,
+                         answer_status_of[id]));
+      pulse_reset(1'b1, 1'b0);
+      start_core(8, 8, 30'h000, 30'h200);
+      reg_write(REG_CURSOR, 32'(stopped));
+    endtask
+
+    // An insert leaves the line of bucket 21 dirty, and the read of bucket 20 is held while the probe of 21 takes
+    // that line and the mover splits it. The read of 20 then fails and the cursor stays at 20. A flush before rst_n
+    // saves the dirty line of bucket 100, which no probe reached. After the restore from 20 the insert on 21 is
+    // gone, before and after the mover splits 21 again from its line in DRAM.
+    static task dirty_line_at_recovery();
+      bit [63:0] key;
+      bit [63:0] key_far;
+      bit [31:0] cursor;
+      bit [12:0] ids [$];
+      int waited;
+
+      pulse_reset(1'b1, 1'b0);
+      start_core(8, 8, 30'h000, 30'h200);
+      key = key_in(29'd21);
+      key_far = key_in(29'd100);
+      single(OP_INSERT, key, 48'h5400);
+      single(OP_INSERT, key_far, 48'h5500);
+      memory.inject_read_error(30'd20, 1'b1, SLVERR, 1'b1);
+      memory.hold_read(30'd20);
+      start_resize();
+      reg_write(REG_CTRL, CTRL_ENABLE | CTRL_MOVER_RUN);
+      waited = 0;
+      while (!table_model::is_split(29'd21)) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 20000)
+          fail("bucket 21 not split while the read of 20 is held");
+      end
+      if (!bucket_holds(memory.peek(30'h215), 48'h5400))
+        fail("the split of bucket 21 did not write the insert to its destination line");
+      memory.release_read(30'd20);
+      wait_error_bit(ERROR_MOVER_READ);
+      reg_write(REG_CTRL, CTRL_ENABLE);
+      wait_status(STATUS_MOVER_BUSY, 1'b0);
+      reg_read(REG_CURSOR, cursor);
+      if (cursor != 32'd20)
+        fail($sformatf("cursor %0d after the error on bucket 20, expected 20", cursor));
+      flush_cache();
+      wait_memory_idle();
+      if (bucket_holds(memory.peek(30'd21), 48'h5400))
+        fail("the dirty line of bucket 21 was written back after the probe took it");
+
+      // restore
+      pulse_reset(1'b1, 1'b0);
+      wait_walk_done();
+      reg_write(REG_GEOMETRY, geometry(8, 8));
+      reg_write(REG_OLD_BASE, 32'h000);
+      reg_write(REG_NEW_BASE, 32'h200);
+      reg_write(REG_CURSOR, cursor);
+      table_model::configure(8, 8, 30'h000, 30'h200);
+      start_resize(29'(cursor));
+      reg_write(REG_CTRL, CTRL_ENABLE);
+      start_watching();
+      ids.push_back(send(OP_LOOKUP, key, random_pointer()));
+      ids.push_back(send(OP_LOOKUP, key_far, random_pointer()));
+      wait_answered(ids, "lookups after the restore");
+      if (answer_status_of[ids[0]] != ST_NOT_FOUND || answer_status_of[ids[1]] != ST_HIT)
+        fail($sformatf("after the restore the insert on bucket 21 answers %0d and the one on bucket 100 %0d",
+                       answer_status_of[ids[0]], answer_status_of[ids[1]]));
+
+      // the mover splits 21 again, and the lookup now uses the destination line
+      reg_write(REG_CTRL, CTRL_ENABLE | CTRL_MOVER_RUN);
+      do
+        reg_read(REG_CURSOR, cursor);
+      while (cursor <= 32'd21);
+      reg_write(REG_CTRL, CTRL_ENABLE);
+      wait_status(STATUS_MOVER_BUSY, 1'b0);
+      ids.delete();
+      ids.push_back(send(OP_LOOKUP, key, random_pointer()));
+      wait_answered(ids, "lookup after bucket 21 is split again");
+      if (answer_status_of[ids[0]] != ST_NOT_FOUND)
+        fail($sformatf("after the second split the insert on bucket 21 answers %0d", answer_status_of[ids[0]]));
+      if (bucket_holds(memory.peek(30'h215), 48'h5400))
+        fail("the second split of bucket 21 left the insert in its destination line");
+      watching = 1'b0;
     endtask
 
     // rst_n alone: traffic, a resize, each cycle of a request and of AXI bursts
@@ -2617,6 +3659,8 @@ module hix_tb;
         $display("trace %0d accept id %0d op %0d digest %h ptr %h expect %0d %h", cycle, request.id, request.op,
                  request.digest, request.ptr, table_model::outstanding[request.id].status,
                  table_model::outstanding[request.id].ptr);
+      if (watching)
+        accept_cycle_of[request.id] = cycle;
       accepted_count++;
       accepted_ops[request.op]++;
       if (recording_accepts)
@@ -2636,6 +3680,12 @@ module hix_tb;
         bench::fail_now(message);
       if (measuring_latency && response.status == ST_HIT && int'(response_first_cycle - 1 - accepted_at) > worst_latency)
         worst_latency = int'(response_first_cycle - 1 - accepted_at);
+      if (watching) begin
+        answer_cycle_of[response.id] = cycle;
+        answer_status_of[response.id] = response.status;
+        if (response.status == ST_ERROR)
+          error_answer_cycles.push_back(cycle);
+      end
       answered_count++;
       status_seen[response.status]++;
       response_seen = 1'b0;
@@ -2648,6 +3698,10 @@ module hix_tb;
       if (tracing && line == trace_line)
         $display("trace %0d read line %h id %0d", cycle, line, m_axi_arid);
       last_ar_cycle = cycle;
+      if (m_axi_arid[5]) begin
+        mover_read_cycle = cycle;
+        mover_read_line = line;
+      end
       if (m_axi_arid[5] && !(table_model::resize_active && bench::in_table(line, 1'b0)))
         bench::fail_now($sformatf("mover read line %h outside the old array", line));
       if (!m_axi_arid[5] && !bench::in_table(line, table_model::resize_active))
@@ -2664,15 +3718,22 @@ module hix_tb;
         bench::fail_now($sformatf("write-back of line %h outside the table", m_axi_awaddr[35:6]));
       if (!m_axi_awid[5])
         writebacks++;
+      if (watching && !m_axi_awid[5])
+        writeback_addresses.push_back('{cycle: cycle, entry: m_axi_awid[4:0]});
     end
     if (rst_n && m_axi_bvalid && m_axi_bready) begin
       bit [29:0] line;
       line = write_line_of_id[m_axi_bid];
+      if (watching && !m_axi_bid[5])
+        writeback_responses.push_back('{cycle: cycle, entry: m_axi_bid[4:0]});
       if (m_axi_bresp != 2'b00) begin
         axi_errors++;
         failed_write_lines.push_back(line);
       end
       if (m_axi_bid[5]) begin
+        mover_response_cycle = cycle;
+        if (m_axi_bresp != 2'b00)
+          mover_error_cycle = cycle;
         mover_writes++;
         if (m_axi_bresp == 2'b00)
           bench::note_mover_write(line);
@@ -2682,10 +3743,17 @@ module hix_tb;
       if (m_axi_rresp != 2'b00)
         read_burst_error = 1'b1;
       if (m_axi_rlast) begin
+        if (m_axi_rid[5]) begin
+          mover_response_cycle = cycle;
+          if (read_burst_error)
+            mover_error_cycle = cycle;
+        end
         if (read_burst_error)
           axi_errors++;
         else if (!m_axi_rid[5])
           fill_reads_done++;
+        if (watching && !m_axi_rid[5])
+          fill_data_cycles.push_back(cycle);
         read_burst_error = 1'b0;
       end
     end
