@@ -715,6 +715,7 @@ module hix_cache
                         track_valid = 1'b1;
                         track.action = TRACK_FILL;
                         ev_miss = 1'b1;
+                        ev_park = 1'b1;
                     end else begin
                         // lookups that miss park and miss again as a held replay, which can write the victim tag
                         track_valid = 1'b1;

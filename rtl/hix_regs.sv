@@ -366,6 +366,7 @@ module hix_regs (
     logic flush_allowed;
     logic start_allowed;
     logic command_refused;
+    logic base_refused;
     logic read_only;
     logic refused;
     logic accepted_write;
@@ -383,12 +384,15 @@ module hix_regs (
                              || (command[0] && !flush_allowed)
                              || (command[1] && !start_allowed)
                              || (command[2] && !resize_done);
+    assign base_refused = (selected_q[REG_OLD_BASE] && (old_base_next & ((30'd1 << cfg_n) - 30'd1)) != '0)
+                          || (selected_q[REG_NEW_BASE] && (new_base_next & ((30'd1 << (cfg_n + 5'd1)) - 30'd1)) != '0)
+                          || (selected_q[REG_CURSOR] && cursor_next > (29'd1 << cfg_n));
     assign read_only = selected_q[REG_ID] || selected_q[REG_STATUS] || selected_q[REGISTERS-1:REG_COUNTER] != '0;
     assign refused = unmapped_q
                      || (access_write && read_only)
                      || (access_write && selected_q[REG_GEOMETRY] && !(guard_open && geometry_legal))
                      || (access_write && (selected_q[REG_OLD_BASE] || selected_q[REG_NEW_BASE] || selected_q[REG_CURSOR])
-                         && !guard_open)
+                         && (!guard_open || base_refused))
                      || (access_write && selected_q[REG_SLOT_GAP] && slot_gap_next == 8'd0)
                      || (access_write && selected_q[REG_COMMAND] && command_refused);
     assign accepted_write = execute && access_write && !refused;

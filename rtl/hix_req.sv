@@ -280,6 +280,8 @@ module hix_req
     end
 
     // S2 route
+    // A request takes the epoch in the cycle of its route, so that a commit between S0 and S2 cannot pair the
+    // committed geometry with the old epoch.
     logic [28:0] old_index;
     logic [28:0] new_index;
     logic        route_new;
@@ -292,6 +294,7 @@ module hix_req
         s2_route = s2;
         s2_route.remainder = 16'(s2.hash >> cfg_b);
         if (s2.kind == KIND_REQUEST) begin
+            s2_route.epoch = epoch;
             s2_route.bucket = old_index;
             s2_route.routed_old = !route_new;
             s2_route.destination = cfg_new_base | {1'b0, new_index};

@@ -508,6 +508,10 @@ module hix_tracker
     logic [E-1:0] ready;
     logic [E-1:0] ready_below;
     logic [E-1:0] eligible_below;
+    logic [E-1:0] rotated;
+    logic [E-1:0] rotated_below;
+    logic [E-1:0] last_replay;
+    logic [E-1:0] after_last;
     logic [E-1:0] error_below;
     logic [E-1:0] error_first;
     logic         error_found;
@@ -525,13 +529,18 @@ module hix_tracker
                                && (error[e] || scan_release[e]) && (!window_wait[e] || scan_release[e])
                                && (wait_mask[e] & ~freed_last) == '0;
         assign error_pending[e] = error_soon[e] && !offered[e];
+        assign rotated[e] = eligible[e] && after_last[e];
         if (e == 0) begin : g_first
             assign ready_below[e] = 1'b0;
             assign eligible_below[e] = 1'b0;
+            assign rotated_below[e] = 1'b0;
+            assign after_last[e] = 1'b0;
             assign error_below[e] = 1'b0;
         end else begin : g_rest
             assign ready_below[e] = ready[e-1:0] != '0;
             assign eligible_below[e] = eligible[e-1:0] != '0;
+            assign rotated_below[e] = rotated[e-1:0] != '0;
+            assign after_last[e] = last_replay[e-1:0] != '0;
             assign error_below[e] = error_pending[e-1:0] != '0;
         end
     end
@@ -552,7 +561,12 @@ module hix_tracker
         end
     end
 
-    assign normal_offer = ready != '0 ? ready & ~ready_below : eligible & ~eligible_below;
+    // Replays take turns from the entry after the last one offered. A replay that finds no free way or a pending
+    // line is eligible again at once, and at a fixed priority it could shut out the entries that would free the
+    // set. Installs and ERROR answers always retire their entry, so they keep the fixed order.
+    assign normal_offer = ready != '0 ? ready & ~ready_below
+                        : rotated != '0 ? rotated & ~rotated_below
+                        : eligible & ~eligible_below;
     assign offer = error_found ? error_first : normal_offer;
     assign offer_found = offer != '0;
 
@@ -592,6 +606,14 @@ module hix_tracker
         if (!replay_valid || replay_take) begin
             replay <= offer_payload;
             offered <= offer;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            last_replay <= '0;
+        end else if ((!replay_valid || replay_take) && !error_found && ready == '0 && eligible != '0) begin
+            last_replay <= normal_offer;
         end
     end
 
