@@ -37,7 +37,7 @@ Clocks and resets
      - out
      - Scan chain outputs. They are 0 in the RTL and are connected when the chains are stitched.
 
-Both clocks must run while either reset is asserted. Each reset must stay asserted for at least 8 ``pclk`` cycles (80 ns), which also covers at least 8 ``clk`` cycles. That length covers the two-flop synchronizer of the domain, the forced opening of its clock gates, one synchronous reset edge behind them, and the two-flop synchronizer that carries the reset to the other domain's handshake flops.
+Both clocks must run while either reset is asserted. At other times ``pclk`` may stop between APB transfers. Each reset must stay asserted for at least 8 ``pclk`` cycles (80 ns), which also covers at least 8 ``clk`` cycles. That length covers the two-flop synchronizer of the domain, the forced opening of its clock gates, one synchronous reset edge behind them, and the two-flop synchronizer that carries the reset to the other domain's handshake flops.
 
 ``rst_n`` alone clears the request and response path, the tracker, the mover, the memory port, the event counters and all core registers (``CTRL``, ``GEOMETRY``, the bases, ``CURSOR``, ``ERROR``). After its release, the engine writes a zero tag word into each set of both ways (256 ``clk`` cycles). The cache is then empty, and any update that was not yet written to DRAM is lost. While ``rst_n`` is asserted, and for two ``pclk`` edges after the synchronized core reset ends, APB transfers complete with ``PSLVERR`` high, reads return 0, and writes have no effect. A transfer that a reset interrupts may or may not have taken effect, and is not repeated.
 
@@ -127,7 +127,7 @@ The handshakes follow the usual valid and ready rules. Once ``rsp_valid`` is hig
      - The bucket has no empty slot. Nothing was written.
    * - 6
      - INVALID
-     - Unknown opcode, or an insert or delete with ``ptr`` equal to 0. Nothing was written.
+     - Unknown opcode, or an insert or delete with ``ptr`` equal to 0. Nothing was written. Nothing is read from DRAM for it, and ``HITS`` and ``MISSES`` do not count it.
    * - 7
      - ERROR
      - The bucket could not be read from DRAM (an AXI error on its fill), or a mover error stopped the bucket (see Mover errors). Nothing was written.
@@ -235,7 +235,7 @@ The engine is an AXI4 master with 256-bit data. Each transfer moves one bucket a
    * - ``{1'b1, q}``
      - Mover read of move-queue slot q, or one of the two destination writes of that slot.
 
-Reads of different IDs may complete in any order, and write responses likewise. The fabric must not interleave the beats of different read bursts. A response other than OKAY (SLVERR, DECERR, or EXOKAY, which the engine does not request) is an error. The engine keeps ``m_axi_bready`` high outside reset. A fill error installs nothing, answers every request waiting on that line with ERROR and sets ``ERROR.FILL``. A write-back error sets ``ERROR.WRITEBACK``. Each error response is counted in ``AXI_ERRORS``.
+Reads of different IDs may complete in any order, and write responses likewise. The fabric must not interleave the beats of different read bursts. A response other than OKAY (SLVERR, DECERR, or EXOKAY, which the engine does not request) is an error. The engine keeps ``m_axi_bready`` high outside reset. A fill error installs nothing, answers every request waiting on that line with ERROR, whatever its ``op`` and ``ptr``, and sets ``ERROR.FILL``. A request on that line that is accepted up to 2 cycles after the handshake of the failed read's last beat may still be answered ERROR, while ``rsp_ready`` is high, no other fill completes, no request on another line is ready to replay, and neither a flush nor the mover is working. A request accepted later reads the line again. A write-back error sets ``ERROR.WRITEBACK``. Each error response is counted in ``AXI_ERRORS``.
 
 The engine writes a line only from the cache (write-back of a dirty line) or from the mover (destination buckets). A resize does not read or write a line of the new array that a request may already have cached.
 
@@ -279,7 +279,7 @@ When the probe of a bucket hits in the cache, the mover takes the line and inval
 APB4 register file
 ------------------
 
-The APB4 slave runs on ``pclk``. ``apb_paddr`` is a byte address and the low two bits are ignored. Each transfer takes at least the handshake to ``clk`` and back, and ``apb_pready`` is therefore low in the first cycles of each access phase. ``apb_pstrb`` selects the bytes that a write changes. ``apb_pprot`` is not used. A write to a read-only register, an access to an unmapped address, and a write that the table below refuses complete with ``apb_pslverr`` high and no effect. A read with ``PSLVERR`` returns 0.
+The APB4 slave runs on ``pclk``. ``apb_paddr`` is a byte address and the low two bits are ignored. Each transfer takes at least the handshake to ``clk`` and back, and ``apb_pready`` is therefore low in the first cycles of each access phase. ``apb_pstrb`` selects the bytes that a write changes. ``apb_pprot`` is not used. A write to a read-only register, an access to an unmapped address, and a write that the table below refuses complete with ``apb_pslverr`` high and no effect. A read with ``PSLVERR`` returns 0. Bits outside a register's fields are ignored on write and read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +368,7 @@ The APB4 slave runs on ``pclk``. ``apb_paddr`` is a byte address and the low two
      - ``WRITEBACKS``
      - RO
      - 0
-     - Dirty lines written to DRAM, by victims and flushes.
+     - Dirty lines written to DRAM, by victims and flushes, each counted when its write is issued, whatever the response.
    * - 0x118
      - ``PARKS``
      - RO
@@ -391,7 +391,7 @@ After ``rst_n``, ``STATUS`` reads only ``WALK_BUSY`` as 1 until the tag walk end
 
 ``GEOMETRY``, ``OLD_BASE``, ``NEW_BASE`` and ``CURSOR`` are guarded. A write to one of them is accepted only while ``STATUS.DRAINED`` and ``STATUS.CACHE_EMPTY`` are 1, ``CTRL.MOVER_RUN`` is 0 and ``STATUS.MOVER_BUSY`` is 0, and no mover error has stopped the mover since ``rst_n``. A ``GEOMETRY`` write with ``N`` outside 8 to 28, ``B`` above 16 or ``B`` above ``N`` is refused. A ``CURSOR`` write above 2^N is refused. An ``OLD_BASE`` whose bits below N are not 0, or a ``NEW_BASE`` whose bits below N+1 are not 0, is refused, where N is the value that ``GEOMETRY`` holds at the write. Software must therefore write ``GEOMETRY`` before the bases. ``DRAINED`` means that no request is in the engine, no tracker entry is held and no AXI transfer is outstanding. ``CACHE_EMPTY`` is set when the tag walk or a flush ends and cleared when a line is installed.
 
-``FLUSH`` is accepted only while the mover is stopped (``MOVER_RUN`` and ``MOVER_BUSY`` both 0). It writes all dirty lines back to DRAM and invalidates all lines. ``FLUSH_BUSY`` is 1 from the accepted write until the last write-back's response. Traffic may continue during a flush, and lines that it brings in stay valid. ``CACHE_EMPTY`` is therefore set at the end only if no line was installed during the flush.
+``FLUSH`` is accepted only while the mover is stopped (``MOVER_RUN`` and ``MOVER_BUSY`` both 0). It writes all dirty lines back to DRAM and invalidates all lines. ``FLUSH_BUSY`` is 1 from the accepted write until the last write-back's response. Traffic may continue during a flush, and lines that it brings in stay valid. ``CACHE_EMPTY`` is therefore set at the end only if no line was installed during the flush. A ``FLUSH`` written while ``FLUSH_BUSY`` is 1 is accepted and starts the flush again from the first set.
 
 ``RESIZE_START`` is accepted when no resize is active, ``B`` is at most ``N``, ``N - B`` is at most 15 and ``N`` is at most 27. Otherwise it is refused with ``PSLVERR`` high, and ``ERROR.RESIZE_REFUSED`` is set. An accepted start sets ``RESIZE_ACTIVE``. The mover then works from ``CURSOR`` upwards while ``MOVER_RUN`` is 1. ``MOVER_BUSY`` is 1 while any bucket that the mover started is not yet passed or stopped by an error. A bucket whose probe was refused counts as started, and the mover finishes it even after ``MOVER_RUN`` is cleared. ``RESIZE_DONE`` is 1 when ``RESIZE_ACTIVE`` is 1 and ``CURSOR`` equals 2^N.
 

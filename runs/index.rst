@@ -888,3 +888,21 @@ These runs read an existing layout again, with other settings or limits, and cha
      - the command's IR scripts on rebuilt grids: M7 bundles with most straps on each column's middle-row net
        (18/10, 20/12, 23/17) give VSS 17.5 mV and VDD 16.8 mV at M7 share 23.9%; taken into the flow
      - :doc:`ir-5`
+
+Bench studies
+-------------
+
+These runs simulate the RTL with a scratch copy of the testbench to measure a figure that the specification gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Result
+     - Record
+   * - fill-bound-1
+     - commit 710e0eb
+     - a lookup accepted up to 2 cycles after a failed fill's last beat is answered ERROR, one accepted later reads
+       the line again (idle engine, ``rsp_ready`` high, memory latency 7, 30 and 100 cycles)
+     - :doc:`fill-bound-1`
