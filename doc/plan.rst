@@ -113,11 +113,11 @@ Ordering
 The rules below give the orders specified in Rawhide-HIX interface. They are model-checked in Murphi, and the sizes of the models and what they found are given in Protocol models.
 
 1. A request whose line matches a tracker entry parks behind it. Entries for one line replay in allocation order.
-2. A miss allocates one FILL entry and takes its victim way in the same cycle. The tag word of the victim is rewritten at once with the new line and the pending bit set. From then on the victim line misses, and a pending way is not chosen as a victim. The bucket of a dirty victim, already read by the miss, is written back, and the entry also matches the victim line until the B response of the write-back. If both ways of the set are pending or hold lines with entries, the miss parks until one frees. When the fill returns, data and tag (pending cleared) are written and the line's entries replay in order. The S5 bypass compares both the line and the victim line of the entry allocated in the previous cycle.
+2. A miss allocates one FILL entry and takes its victim way in the same cycle. The tag word of the victim is rewritten at once with the new line and the pending bit set. From then on the victim line misses, and a pending way is not chosen as a victim. The bucket of a dirty victim, already read by the miss, is written back, and the entry also matches the victim line until the B response of the write-back. If both ways of the set are pending or hold lines with entries, the miss parks until one frees. Such a miss, and a replay that meets a pending line, is offered again at once, so waiting entries take turns in the replay offer from the entry after the last one offered, and none can keep back the entries that would free the set. When the fill returns, data and tag (pending cleared) are written and the line's entries replay in order. The S5 bypass compares both the line and the victim line of the entry allocated in the previous cycle.
 3. The mover window is the set of old buckets whose probe has resolved at S5 and that the cursor has not yet passed, together with the bucket at the cursor once its probe has been refused and has claimed it. Inserts, deletes and misses to a bucket in the window park, and lookups that hit proceed. A request older than the probe of its bucket is not held by the window.
 4. The probe of old bucket i passes the tracker like a request and is ordered behind earlier entries for ``old[i]``. A refused probe is issued again. At the bucket under the cursor, the first refusal of the probe fixes its place, and requests that reach S5 later park in the window behind it. A probe hit copies the bucket into the move queue and invalidates the line without a write-back. A probe miss reads DRAM. The mover takes an array slot only when no request waits, or once every ``MOVER_SLOT_GAP`` cycles after waiting that long.
 5. The cursor passes bucket i only when both destination writes of i have been answered OKAY and all lower buckets have passed. In that cycle, entries parked on ``old[i]`` move to their destination line, and later requests to the new buckets park behind them.
-6. A request routed with an older cursor is found at S5 by its old index being below the current cursor. It allocates an entry on its destination line and replays from there, so younger requests to that bucket park behind it.
+6. A request routed with an older cursor is found at S5 by its old index being below the current cursor. The route and the epoch bit that dates it are taken in the same cycle (S2), so a commit between S0 and S2 gives a route of the committed geometry. It allocates an entry on its destination line and replays from there, so younger requests to that bucket park behind it.
 7. Geometry, bases and cursor can be written only while the engine is drained, the mover is stopped and the cache is empty. A flush writes back all dirty lines and invalidates the cache, and is accepted only while the mover is stopped.
 8. An AXI error on a fill installs nothing and answers the requests parked on the line with ERROR. An error on a mover read or write stops the mover at that bucket, which stays in the move queue. An error on a write-back sets a sticky status. All errors are counted.
 

@@ -906,3 +906,8 @@ These runs simulate the RTL with a scratch copy of the testbench to measure a fi
      - a lookup accepted up to 2 cycles after a failed fill's last beat is answered ERROR, one accepted later reads
        the line again (idle engine, ``rsp_ready`` high, memory latency 7, 30 and 100 cycles)
      - :doc:`fill-bound-1`
+   * - set-stress-1
+     - commits 1d13df4 and 710e0eb
+     - more missing lines than ways in one set: before the mend of the replay offer 4 of 18 latencies of the ten
+       inserts and 3 of 72 random cases hang, after it none
+     - :doc:`set-stress-1`
