@@ -206,7 +206,7 @@ pending. The row is corrected above. The fourth showed a fault in a variant of i
 Review of the mover-error change
 --------------------------------
 
-The ECO that answers requests on a bucket stopped by a mover error (eco/mover_error.patch, release 1.3) was read against the requirements, the plan, the interface specification and its ordering rules in a review separate from its design. The cases below were worked through the patched RTL, and each finding was shown in a simulation of the patched testbench. Each finding then became a case of bench run test=errors on the patched sources, which fails on the input named in the last column.
+The change that answers requests on a bucket stopped by a mover error, first built as an ECO on release 1.2 (eco/mover_error.patch) and now part of the RTL, was read against the requirements, the plan, the interface specification and its ordering rules in a review separate from its design. The cases below were worked through the patched RTL, and each finding was shown in a simulation of the patched testbench. Each finding then became a case of bench run test=errors on the patched sources, which fails on the input named in the last column.
 
 .. list-table::
    :header-rows: 1
