@@ -42,6 +42,7 @@ module axi_memory (
   typedef struct packed {
     bit [5:0] id;
     bit [29:0] line;
+    longint due;
   } address_t;
 
   typedef struct packed {
@@ -64,6 +65,10 @@ module axi_memory (
   int jitter = 0;
   int stall_percent = 0;
   bit write_data_hold = 1'b0;
+
+  // When set, the first read beat or the write response is driven exactly this many cycles after the address
+  // handshake, in place of latency and jitter. Otherwise a write response counts its latency from the last data beat.
+  int answer_cycles = 0;
 
   longint cycle = 0;
   longint reset_cycles = 0;
@@ -258,6 +263,8 @@ module axi_memory (
   endfunction
 
   function automatic longint delay();
+    if (answer_cycles > 0)
+      return cycle + answer_cycles;
     return cycle + latency - 1 + ((jitter > 0) ? longint'(random32() % jitter) : 0);
   endfunction
 
@@ -365,7 +372,7 @@ module axi_memory (
           fail($sformatf("write to line %h while a read of it is outstanding", line));
         write_busy[awid] = 1'b1;
         writes_on_line[line] = (writes_on_line.exists(line) ? writes_on_line[line] : 0) + 1;
-        write_addresses.push_back('{id: awid, line: line});
+        write_addresses.push_back('{id: awid, line: line, due: cycle + answer_cycles});
       end
       if (wvalid && wready) begin
         if (wlast != write_beat)
@@ -380,7 +387,7 @@ module axi_memory (
         address = write_addresses.pop_front();
         data[255:0] = write_beats.pop_front();
         data[511:256] = write_beats.pop_front();
-        response = '{id: address.id, line: address.line, due: delay(), resp: OKAY};
+        response = '{id: address.id, line: address.line, due: (answer_cycles > 0) ? address.due : delay(), resp: OKAY};
         if (write_fault.exists(address.line) && write_fault[address.line].mover == address.id[5]) begin
           response.resp = write_fault[address.line].resp;
           write_fault.delete(address.line);

@@ -306,6 +306,13 @@ module hix_tb;
              with_new_array && in_array(line, table_model::new_base, table_model::n_bits + 1);
     endfunction
 
+    static function string table_text();
+      if (!table_model::resize_active)
+        return $sformatf("N %0d, array at %h", table_model::n_bits, table_model::old_base);
+      return $sformatf("N %0d, old array at %h, new array at %h", table_model::n_bits, table_model::old_base,
+                       table_model::new_base);
+    endfunction
+
     static function void note_mover_write(input bit [29:0] line);
       bit [29:0] index;
       bit [29:0] partner;
@@ -402,6 +409,22 @@ module hix_tb;
       apb_access(1'b0, address, 32'd0, 4'h0, data, error);
       if (error)
         fail($sformatf("read of register %h refused", address));
+    endtask
+
+    // a write with its strobes, expected to complete with or without PSLVERR, then the value read back
+    static task strobed_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe, input bit refused,
+                              input bit [31:0] expected);
+      bit [31:0] unused;
+      bit [31:0] value;
+      bit error;
+      apb_access(1'b1, address, data, strobe, unused, error);
+      if (error != refused)
+        fail($sformatf("write of %h with strobes %b to register %h completed with PSLVERR %0d, expected %0d", data,
+                       strobe, address, error, refused));
+      reg_read(address, value);
+      if (value != expected)
+        fail($sformatf("register %h reads %h after a write of %h with strobes %b, expected %h", address, value, data,
+                       strobe, expected));
     endtask
 
     static task reg_expect(input bit [11:0] address, input bit [31:0] expected, input bit [31:0] mask = 32'hffff_ffff);
@@ -993,6 +1016,99 @@ module hix_tb;
       traffic_on = 1'b0;
     endtask
 
+    // Buckets 16, 272, 528, 784, 1040 and 1296 at N = 12 are six lines of set 0x10, empty in DRAM. The second
+    // inserts on 528 and 784 find their lines in the two ways, and only their hits free the set, so the replays
+    // that find no victim must not keep them from being offered.
+    static task crowded_set(input int latency);
+      int buckets [10];
+      bit [12:0] ids [$];
+      int bound;
+      int waited;
+      string what;
+      pulse_reset(1'b1, 1'b0);
+      memory.answer_cycles = latency;
+      start_core(12, 4, 30'h1000, 30'h2000);
+      buckets = '{16, 272, 528, 784, 1040, 1296, 16, 272, 528, 784};
+      foreach (buckets[k]) begin
+        memory.poke(table_model::old_line(29'(buckets[k])), '0);
+        table_model::reload_line(table_model::old_line(29'(buckets[k])), '0);
+      end
+
+      // at most a write-back and a fill in turn for each of the ten, with room for the pipeline
+      bound = 20 * latency + 400;
+      what = $sformatf("ten inserts on set 0x10 with a %0d-cycle memory", latency);
+      start_watching();
+      record_accepts();
+      foreach (buckets[k])
+        ids.push_back(send(OP_INSERT, key_in(29'(buckets[k])), 48'(k + 1)));
+      waited = 0;
+      while (answer_cycle_of.size() < ids.size() && waited < bound) begin
+        @(negedge clk);
+        waited++;
+      end
+      recording_accepts = 1'b0;
+      watching = 1'b0;
+      $write("%s: accepted at", what);
+      foreach (accept_cycles[k])
+        $write(" %0d", accept_cycles[k] - accept_cycles[0]);
+      $write(", answered at");
+      foreach (ids[k])
+        if (answer_cycle_of.exists(ids[k]))
+          $write(" %0d", answer_cycle_of[ids[k]] - accept_cycles[0]);
+        else
+          $write(" none");
+      $display("");
+      if (answer_cycle_of.size() < ids.size())
+        fail($sformatf("%s: %0d of them unanswered %0d cycles after they were offered", what,
+                       ids.size() - answer_cycle_of.size(), bound));
+      foreach (ids[k])
+        if (answer_status_of[ids[k]] != ST_OK)
+          fail($sformatf("%s: insert %0d on bucket %0d answered with status %0d", what, k + 1, buckets[k],
+                         answer_status_of[ids[k]]));
+      for (int k = 0; k < 6; k++)
+        single(OP_LOOKUP, key_in(29'(buckets[k])), random_pointer());
+      check_dram();
+      memory.answer_cycles = 0;
+    endtask
+
+    // Each round restores N = 8 with the cursor at the end of the old array, so that the resize is done at once,
+    // and commits while lookups, inserts and deletes are offered in every cycle. A request between S0 and its route
+    // at the commit keeps its line, which the address checks of the AXI port and the answers show.
+    static task commit_under_traffic();
+      pulse_reset(1'b1, 1'b0);
+      memory.answer_cycles = 30;
+      wait_walk_done();
+      traffic_lookup_percent = 50;
+      traffic_depth = 4;
+      for (int round = 0; round < 8; round++) begin
+        reg_write(REG_GEOMETRY, geometry(8, 4));
+        reg_write(REG_OLD_BASE, 32'h1_0000);
+        reg_write(REG_NEW_BASE, 32'h2_0000);
+        reg_write(REG_CURSOR, 32'd256);
+        table_model::configure(8, 4, 30'h1_0000, 30'h2_0000);
+        start_resize(29'd256);
+        expect_status_bits(32'h1 << STATUS_RESIZE_ACTIVE | 32'h1 << STATUS_RESIZE_DONE,
+                           32'h1 << STATUS_RESIZE_ACTIVE | 32'h1 << STATUS_RESIZE_DONE);
+        if (round == 0)
+          build_pool(128, 2, 256);
+        reg_write(REG_CTRL, CTRL_ENABLE);
+        traffic_on = 1'b1;
+        cycles(100 + random_below(200));
+        commit_resize();
+        cycles(100);
+        traffic_on = 1'b0;
+        wait_quiet();
+        reg_expect(REG_GEOMETRY, geometry(9, 4));
+        reg_expect(REG_OLD_BASE, 32'h2_0000);
+        reg_expect(REG_CURSOR, 32'd0);
+        flush_cache();
+        wait_memory_idle();
+      end
+      check_counters();
+      check_dram();
+      memory.answer_cycles = 0;
+    endtask
+
     // runs
 
     static task test_workload();
@@ -1265,6 +1381,30 @@ module hix_tb;
       reg_expect(REG_HITS, 32'd5);
       // two misses wait for their own fills and three lookups behind one of them, and no replay waits again
       reg_expect(REG_PARKS, 32'd5);
+
+      step("an insert, a delete and a lookup alone on lines not cached each miss and wait once");
+      for (int k = 0; k < 3; k++) begin
+        bit [2:0] op;
+        bit [31:0] misses_before;
+        bit [31:0] misses_after;
+        bit [31:0] parks_after;
+        bucket_t preset;
+        op = (k == 0) ? OP_INSERT : (k == 1) ? OP_DELETE : OP_LOOKUP;
+        key_a = key_in(29'(5 + k));
+        // the delete finds its pair in DRAM, so it changes the line like the insert
+        preset = '0;
+        preset[64 * 2 +: 64] = {table_model::remainder_of(key_a), 48'h0560};
+        memory.poke(line_of(key_a), preset);
+        table_model::reload_line(line_of(key_a), preset);
+        reg_read(REG_MISSES, misses_before);
+        reg_read(REG_PARKS, parks_before);
+        single(op, key_a, (op == OP_DELETE) ? 48'h0560 : 48'h0570);
+        reg_read(REG_MISSES, misses_after);
+        reg_read(REG_PARKS, parks_after);
+        if (misses_after - misses_before != 32'd1 || parks_after - parks_before != 32'd1)
+          fail($sformatf("op %0d alone on line %h, not cached: MISSES +%0d and PARKS +%0d, expected +1 and +1", op,
+                         line_of(key_a), misses_after - misses_before, parks_after - parks_before));
+      end
 
       step("two misses to one empty set in consecutive cycles take both ways");
       for (int variant = 0; variant < 4; variant++) begin
@@ -1682,7 +1822,8 @@ module hix_tb;
         single(OP_LOOKUP, key_c, random_pointer());
       end
 
-      // TRACKER_ENTRIES is found from PARKS: with one fill held, every other entry takes a parked request
+      // TRACKER_ENTRIES is found from PARKS: with one fill held, the insert waits for it in one entry and every
+      // other entry takes a lookup parked behind it, and each of them is counted once
       step("a miss, a hit and a miss on two sets with two tracker entries free");
       key_l = key_in(29'd220);
       memory.hold_read(line_of(key_l));
@@ -1692,9 +1833,9 @@ module hix_tb;
         void'(send(OP_LOOKUP, key_l, random_pointer()));
       cycles(300);
       reg_read(REG_PARKS, value);
-      entries = int'(value - parks_before) + 1;
+      entries = int'(value - parks_before);
       if (entries < 8 || entries > 32)
-        fail($sformatf("%0d tracker entries seen from the parked requests", entries));
+        fail($sformatf("%0d tracker entries seen from the waiting requests", entries));
       memory.release_read(line_of(key_l));
       wait_quiet();
 
@@ -1715,8 +1856,9 @@ module hix_tb;
         cycles(20);
         reg_read(REG_PARKS, value);
         if (cycle - earlier > 2000)
-          fail($sformatf("%0d parks for %0d requests behind a held fill", value - parks_before, entries - 3));
-      end while (value - parks_before < 32'(entries - 3));
+          fail($sformatf("%0d parks for an insert on a held fill and %0d requests behind it", value - parks_before,
+                         entries - 3));
+      end while (value - parks_before < 32'(entries - 2));
       target = accepted_count;
       miss_id = send(OP_INSERT, key_c, 48'h2230);
       hit_id = send(OP_LOOKUP, key_a, random_pointer());
@@ -1740,6 +1882,12 @@ module hix_tb;
       single(OP_LOOKUP, key_c, random_pointer());
       single(OP_LOOKUP, key_d, random_pointer());
       check_dram();
+
+      step("ten inserts on six lines of one set, with a 20-cycle memory");
+      crowded_set(20);
+
+      step("the same with a 300-cycle memory");
+      crowded_set(300);
     endtask
 
     static task test_resize();
@@ -1912,6 +2060,9 @@ module hix_tb;
       stop_mover();
       check_counters();
       check_dram();
+
+      step("commits while requests flow in every cycle, with a 30-cycle memory");
+      commit_under_traffic();
     endtask
 
     static task test_registers();
@@ -1919,7 +2070,11 @@ module hix_tb;
       bit error;
       bit [63:0] key;
       bit [11:0] unmapped [5];
+      int unsigned sizes [5];
+      int unsigned cursor_sizes [3];
 
+      sizes = '{9, 13, 17, 22, 28};
+      cursor_sizes = '{8, 13, 28};
       wait_walk_done();
 
       step("reset values");
@@ -1979,18 +2134,54 @@ module hix_tb;
           fail($sformatf("write to unmapped %h accepted", unmapped[k]));
       end
 
+      step("bases aligned to their arrays and the cursor at most 2^N");
+      foreach (sizes[s]) begin
+        int unsigned n;
+        bit [31:0] old_array;
+        bit [31:0] new_array;
+        n = sizes[s];
+        old_array = 32'd1 << n;
+        new_array = 32'd1 << (n + 1);
+        reg_write(REG_GEOMETRY, geometry(n, 0));
+        strobed_write(REG_OLD_BASE, old_array, 4'hf, 1'b0, old_array);
+        strobed_write(REG_NEW_BASE, new_array, 4'hf, 1'b0, new_array);
+        for (int i = 0; i < int'(n); i++)
+          strobed_write(REG_OLD_BASE, 32'd1 << i, 4'hf, 1'b1, old_array);
+        for (int i = 0; i <= int'(n); i++)
+          strobed_write(REG_NEW_BASE, 32'd1 << i, 4'hf, 1'b1, new_array);
+        strobed_write(REG_OLD_BASE, 32'h3fff_ffff & ~(old_array - 1), 4'hf, 1'b0, 32'h3fff_ffff & ~(old_array - 1));
+        strobed_write(REG_NEW_BASE, 32'h3fff_ffff & ~(new_array - 1), 4'hf, 1'b0, 32'h3fff_ffff & ~(new_array - 1));
+      end
+      foreach (cursor_sizes[s]) begin
+        bit [31:0] limit;
+        limit = 32'd1 << cursor_sizes[s];
+        reg_write(REG_GEOMETRY, geometry(cursor_sizes[s], 0));
+        strobed_write(REG_CURSOR, limit, 4'hf, 1'b0, limit);
+        strobed_write(REG_CURSOR, limit + 1, 4'hf, 1'b1, limit);
+        strobed_write(REG_CURSOR, 32'h1fff_ffff, 4'hf, 1'b1, limit);
+        strobed_write(REG_CURSOR, limit - 1, 4'hf, 1'b0, limit - 1);
+      end
+      reg_write(REG_CURSOR, 32'd0);
+      reg_write(REG_OLD_BASE, 32'd0);
+      reg_write(REG_NEW_BASE, 32'd0);
+      reg_write(REG_GEOMETRY, 32'h0808);
+
       step("byte strobes");
       apb_access(1'b1, REG_SLOT_GAP, 32'h55, 4'h0, value, error);
       reg_expect(REG_SLOT_GAP, 32'd16);
       apb_access(1'b1, REG_SLOT_GAP, 32'h55, 4'h1, value, error);
       reg_expect(REG_SLOT_GAP, 32'h55);
-      apb_access(1'b1, REG_OLD_BASE, 32'h3fff_ffff, 4'h1, value, error);
-      if (error)
-        fail("byte write of OLD_BASE refused");
-      reg_expect(REG_OLD_BASE, 32'h0000_00ff);
-      apb_access(1'b1, REG_OLD_BASE, 32'h3fff_ffff, 4'h8, value, error);
-      reg_expect(REG_OLD_BASE, 32'h3f00_00ff);
+
+      // at N = 8 the alignment is judged on the merged value, so bytes outside the strobes do not count
+      strobed_write(REG_OLD_BASE, 32'h3fff_ffff, 4'h2, 1'b0, 32'h0000_ff00);
+      strobed_write(REG_OLD_BASE, 32'h3fff_ffff, 4'h8, 1'b0, 32'h3f00_ff00);
+      strobed_write(REG_OLD_BASE, 32'h3fff_ffff, 4'h1, 1'b1, 32'h3f00_ff00);
+      strobed_write(REG_OLD_BASE, 32'h00ab_00ff, 4'h4, 1'b0, 32'h3fab_ff00);
+      strobed_write(REG_NEW_BASE, 32'h3fff_ffff, 4'h2, 1'b1, 32'h0000_0000);
+      strobed_write(REG_NEW_BASE, 32'h0000_feff, 4'h2, 1'b0, 32'h0000_fe00);
+      strobed_write(REG_NEW_BASE, 32'h0000_0100, 4'h3, 1'b1, 32'h0000_fe00);
       reg_write(REG_OLD_BASE, 32'h0);
+      reg_write(REG_NEW_BASE, 32'h0);
       reg_write_refused(REG_SLOT_GAP, 32'd0);
       reg_expect(REG_SLOT_GAP, 32'h55);
       reg_write(REG_SLOT_GAP, 32'd255);
@@ -3703,9 +3894,10 @@ module hix_tb;
         mover_read_line = line;
       end
       if (m_axi_arid[5] && !(table_model::resize_active && bench::in_table(line, 1'b0)))
-        bench::fail_now($sformatf("mover read line %h outside the old array", line));
+        bench::fail_now($sformatf("mover read line %h outside the old array (%s)", line, bench::table_text()));
       if (!m_axi_arid[5] && !bench::in_table(line, table_model::resize_active))
-        bench::fail_now($sformatf("fill of line %h outside the table", line));
+        bench::fail_now($sformatf("fill of line %h on ID %0d outside the table (%s)", line, m_axi_arid,
+                                  bench::table_text()));
       if (!m_axi_arid[5])
         fill_reads++;
     end
@@ -3715,7 +3907,12 @@ module hix_tb;
         $display("trace %0d write line %h id %0d", cycle, m_axi_awaddr[35:6], m_axi_awid);
       last_aw_cycle = cycle;
       if (!m_axi_awid[5] && !bench::in_table(m_axi_awaddr[35:6], table_model::resize_active))
-        bench::fail_now($sformatf("write-back of line %h outside the table", m_axi_awaddr[35:6]));
+        bench::fail_now($sformatf("write-back of line %h on ID %0d outside the table (%s)", m_axi_awaddr[35:6],
+                                  m_axi_awid, bench::table_text()));
+      if (m_axi_awid[5] && !(table_model::resize_active &&
+                             bench::in_array(m_axi_awaddr[35:6], table_model::new_base, table_model::n_bits + 1)))
+        bench::fail_now($sformatf("mover write of line %h outside the new array (%s)", m_axi_awaddr[35:6],
+                                  bench::table_text()));
       if (!m_axi_awid[5])
         writebacks++;
       if (watching && !m_axi_awid[5])
