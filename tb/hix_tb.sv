@@ -1071,6 +1071,46 @@ module hix_tb;
       memory.answer_cycles = 0;
     endtask
 
+    // Buckets 3344, 272, 2832, 3856, 1808 and 1040 at N = 12 are six lines of set 0x10, empty in DRAM. The first
+    // lookup and insert miss and take both ways. The second insert on 272 and the second lookup on 3344 park behind
+    // those fills and free the set only by their hits, so the four lookups that find no victim must not keep them
+    // from being offered.
+    static task parked_hits(input int latency);
+      int buckets [8];
+      bit [2:0] ops [8];
+      bit [12:0] ids [$];
+      int bound;
+      int waited;
+      string what;
+      pulse_reset(1'b1, 1'b0);
+      memory.answer_cycles = latency;
+      start_core(12, 4, 30'h1000, 30'h2000);
+      buckets = '{3344, 272, 2832, 272, 3856, 3344, 1808, 1040};
+      ops = '{OP_LOOKUP, OP_INSERT, OP_LOOKUP, OP_INSERT, OP_LOOKUP, OP_LOOKUP, OP_LOOKUP, OP_LOOKUP};
+      foreach (buckets[k]) begin
+        memory.poke(table_model::old_line(29'(buckets[k])), '0);
+        table_model::reload_line(table_model::old_line(29'(buckets[k])), '0);
+      end
+
+      // at most a write-back and a fill in turn for each of the eight, with room for the pipeline
+      bound = 16 * latency + 400;
+      what = $sformatf("eight requests on set 0x10 with a %0d-cycle memory", latency);
+      start_watching();
+      foreach (buckets[k])
+        ids.push_back(send(ops[k], key_in(29'(buckets[k])), 48'(k + 1)));
+      waited = 0;
+      while (answer_cycle_of.size() < ids.size() && waited < bound) begin
+        @(negedge clk);
+        waited++;
+      end
+      watching = 1'b0;
+      if (answer_cycle_of.size() < ids.size())
+        fail($sformatf("%s: %0d of them unanswered after %0d cycles, so a waiting request missed its turn in the replay offer",
+                       what, ids.size() - answer_cycle_of.size(), bound));
+      check_dram();
+      memory.answer_cycles = 0;
+    endtask
+
     // Each round restores N = 8 with the cursor at the end of the old array, so that the resize is done at once,
     // and commits while lookups, inserts and deletes are offered in every cycle. A request between S0 and its route
     // at the commit keeps its line, which the address checks of the AXI port and the answers show.
@@ -1888,6 +1928,10 @@ module hix_tb;
 
       step("the same with a 300-cycle memory");
       crowded_set(300);
+
+      step("eight requests on six lines of one set, with memories of 15 to 25 cycles");
+      for (int latency = 15; latency <= 25; latency++)
+        parked_hits(latency);
     endtask
 
     static task test_resize();
