@@ -911,3 +911,11 @@ These runs simulate the RTL with a scratch copy of the testbench to measure a fi
      - more missing lines than ways in one set: before the mend of the replay offer 4 of 18 latencies of the ten
        inserts and 3 of 72 random cases hang, after it none
      - :doc:`set-stress-1`
+   * - mend-cases-1
+     - rtl/ of commits 1d13df4 and e863728, and 1d13df4 with the PARKS change of 710e0eb and by hand its base checks
+     - the cases of the five mends. With the committed testbench of e863728, before the mend the PARKS,
+       RESIZE_COMMIT route and base alignment cases fail, with the PARKS change alone the ten inserts at 20 cycles
+       hang, and with the base checks added by hand the CURSOR limit fails. With a scratch edit of that testbench
+       that skips the earlier ten-insert steps, the ten inserts at 300 cycles hang with the PARKS change alone, and
+       the eight requests on one set pass without their mend. After the mend every case passes with both
+     - :doc:`mend-cases-1`
