@@ -919,3 +919,8 @@ These runs simulate the RTL with a scratch copy of the testbench to measure a fi
        that skips the earlier ten-insert steps, the ten inserts at 300 cycles hang with the PARKS change alone, and
        the eight requests on one set pass without their mend. After the mend every case passes with both
      - :doc:`mend-cases-1`
+   * - tracker32-1
+     - commit 8b57733, ``TRACKER_ENTRIES`` = 32
+     - the workload run fails in its full-load step (request batch used up inside the window) after measuring one
+       miss per 13.3 cycles; the cache and resize runs pass
+     - :doc:`tracker32-1`
