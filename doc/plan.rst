@@ -857,7 +857,7 @@ Verification
 
 ``signoff`` checks the testbench on RTL and netlists, coverage, mutants, equivalence, crossings, timing in both modes at the slow and fast corners, slew, capacitance and fanout, placement, routing, antennas, the grid, IR drop, DRC and LVS. The project's scripts measure utilization, insertion delay, the SLVT share, the idle power ratio, the gated-flop share, the grid track share, the feed points of the sign-off configuration against the grid's, the absence of shapes above M7, scan shift through all chains and the four-state behaviour after reset. The testbench workload measures lookups and updates per cycle on hits, the hit latency and the miss interval.
 
-Run rel-16 is the release run of release 1.2. ``signoff`` gave SIGNOFF PASS at the release bars with nothing pending, 29 checks passed, and every one of the project's checks passed. Releases 1.0 and 1.1 (runs rel-9 and rel-14) stopped at SIGNOFF OPEN, because the power and IR checks refused the negative macro power of the limits then locked.
+Run rel-16 is the release run of release 1.2. ``signoff`` gave SIGNOFF PASS at the release bars with nothing pending, 29 checks passed, and every one of the project's checks passed. Run rel-17 lays out the RTL with the mover-error change and the five mends of the replay offer, the route at ``RESIZE_COMMIT``, the base and cursor writes and the ``PARKS`` count. ``signoff`` gave SIGNOFF PASS with nothing pending, 28 checks passed, and again at the release bars on the same build with its record committed, 29 checks passed. Every one of the project's checks passed. Releases 1.0 and 1.1 (runs rel-9 and rel-14) stopped at SIGNOFF OPEN, because the power and IR checks refused the negative macro power of the limits then locked.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -892,7 +892,7 @@ listed as a weakness of the bench.
 Engineering changes
 -------------------
 
-A change after release is made as an ECO on the routed database of the release, so that the release itself stays buildable from its own sources and every unchanged cell keeps its place and wires. The change to the RTL, the testbench, the reference model and the specification is a patch in eco/, which ``make`` applies to a copy of the sources under build/eco1/src. The copy is synthesized with the flow's own synthesis settings, and eco/patch.tcl then rectifies the routed database against that netlist:
+The mover-error change and its register guard were first built as an ECO on the routed database of release 1.2, which keeps every unchanged cell in its place and wires. The RTL now carries both, and the block is laid out by a new run, so make and CI no longer build the ECO. Its files (eco/ and signoff/hix_eco1.toml) run at commit a82b24f, where the method below is ``make eco1`` (run record eco1). The change to the RTL, the testbench, the reference model and the specification is a patch in eco/, which ``make`` applies to a copy of the sources under build/eco1/src. The copy is synthesized with the flow's own synthesis settings, and eco/patch.tcl then rectifies the routed database against that netlist:
 
 1. The fill is removed from release 1.2's final database.
 2. eco/netlist_patch.py compares the next state of every register, every macro input and every output port of the database with the new netlist on one and-inverter graph, proved by ABC's SAT sweeping and CaDiCaL. Registers keep their names, so they pair by name.

@@ -640,6 +640,18 @@ reached the stage that measures them. The record named in the last column gives 
      - 10,206.0 (sign-off)
      - 68,248 placed
      - :doc:`rel-16`
+   * - rel-17
+     - make signoff SIGNOFF_ARGS=--record at e863728 from a clean checkout, in one go (mover-error change and the
+       five mends in the RTL; SIGNOFF PASS, 28 passed), then signoff --release on the same build at 9c21594
+       (SIGNOFF PASS, 29 passed)
+     - +1.96 (sign-off; +25.0 at global route)
+     - 0
+     - +9.28 (sign-off, FF)
+     - 0
+     - 0 router markers after the ECO, 9 after detailed routing (195 hold buffers)
+     - 10,506.4 (sign-off)
+     - 68,636 placed
+     - :doc:`rel-17`
 
 ECO trials
 ----------
